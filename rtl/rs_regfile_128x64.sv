@@ -1,0 +1,28 @@
+// ============================================================================
+// rs_regfile_128x64.sv    Wrapper of one 128x64 register file macro
+// ============================================================================
+
+module rs_regfile_128x64 (
+  input  logic        clk,
+  input  logic        read,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata,
+  input  logic        write,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata
+);
+
+  // Both ports run on the core clock; every write is a whole word
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (read),
+    .raddr_in  (raddr),
+    .rdata_out (rdata),
+    .wclk      (clk),
+    .wen_in    (write),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  ({64{1'b1}})
+  );
+
+endmodule
