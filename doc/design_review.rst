@@ -1,0 +1,156 @@
+.. ============================================================================
+.. design_review.rst    Faults found in the plan and their fixes
+.. ============================================================================
+
+=====================
+Design Review Record
+=====================
+
+The plan was reviewed against the requirements by reviewers who had no part
+in it, working concrete cases through it. The table below lists every fault
+that was shown, with its failing case, severity, fix and the test or run that
+covers it. Cases R1 to R10 come from the first review of the plan, S1 to S5
+from a second reading of the plan, and P1 to P4 from the project's own
+reading while writing the specification.
+
+1. Faults and fixes
+===================
+
+.. list-table:: Review cases
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Tags return one every 8 to 11 cycles when the pool is empty, so a
+       no-starvation window in cycles fires in a legal run.
+     - serious
+     - The bound counts grants: at most 3 to other ports, window 6 grants,
+       with a cover of the same name.
+     - assertion and cover in ``rs_tag_alloc``; bench runs ``workload`` and
+       ``backpressure``
+   * - R2
+     - A straddling word with a one-cycle input gap is written 10 or 11
+       cycles after its beat; the crossbar stage was not counted.
+     - serious
+     - Beats of a completion arrive in consecutive cycles (interface rule);
+       the count includes the next-beat wait and the crossbar register.
+     - write-bound and consecutive-beat assertions in ``rs_receiver``;
+       bench runs ``workload`` and ``odd``
+   * - R3
+     - A 3-bit generation wraps after 8 grants, so a late completion after a
+       timeout or a core reset lands in a new read's slot.
+     - serious
+     - Quarantine after a timeout; no request for 256 ticks after a core
+       reset, completions dropped and counted.
+     - bench runs ``timeout`` and ``reset``
+   * - R4
+     - Odd lengths never satisfy "byte count equals payload"; a dropped
+       middle completion lets stale data pass; error completions carry no
+       payload.
+     - serious
+     - Remaining byte count per tag, checked against Byte Count and lower
+       address; mismatch and bad status end the slot with an error.
+     - bench runs ``odd`` and ``errors``
+   * - R5
+     - A core reset alone loses or doubles the completion credits.
+     - serious
+     - ``pcieN_cpl_active`` is low in reset, the controller's count is then
+       zero, and the receiver returns its full 40 credits after it rises.
+     - bench run ``reset`` with a credit-checking port model
+   * - R6
+     - A 7-bit index with a 3-bit generation sends Tag[9:8] = 00b in a quarter
+       of grants.
+     - serious
+     - Tag = 256 + 128 x generation + index, generation modulo 6; an 8-bit tag
+       mode.
+     - header assertion in the bench, runs ``workload`` and ``config``
+   * - R7
+     - Striping restarted at each read sends every aligned 512-byte read to
+       port 0.
+     - serious
+     - One port pointer carried across reads.
+     - bench run ``small``
+   * - R8
+     - The sizing rule could select 8 banks, below the needed rate.
+     - serious
+     - ``BANKS`` stays 16; 8 only if 16 cannot be signed off.
+     - cell count of the first synthesis in the run records
+   * - R9
+     - Rotated macros have no pin access and the columns did not fit above
+       the south strip.
+     - serious
+     - Upright macros in mirrored pairs facing channels, two rows of two
+       pairs per column above a full-width south strip.
+     - floorplan check in CI and a clean global route
+   * - R10
+     - The grant budget left out uncertainty and the scan flop's clock to
+       output.
+     - minor
+     - About 540 ps of grant logic, with bank-has-free-tag and port
+       eligibility registered.
+     - placed timing of the grant path at SS, in the run records
+   * - S1
+     - Port 0 alone with tag limit 1; read A cut into A0 and A1; ports 1 to 3
+       then take all 128 tags for a 2 MB read B; A1 never gets a tag and
+       in-order release hangs.
+     - serious
+     - The release order queue holds exactly 128 requests from cutting until
+       read-out, and cutting stops when it is full, so the oldest held
+       request can always obtain a tag.
+     - bench run ``config``
+   * - S2
+     - A completion with EP set passes every check and poisoned data leaves as
+       good.
+     - serious
+     - EP is checked; the slot counts on and ends with cause ``POISONED``.
+     - bench run ``errors``
+   * - S3
+     - Reads below 4 GB are sent as 4-DW requests with a zero upper address.
+     - serious
+     - 3-DW format when address[63:32] is zero; the host model rejects the
+       wrong format.
+     - header assertion in the bench, run ``odd``
+   * - S4
+     - A port disabled while its queue holds requests strands them, and
+       in-order release blocks.
+     - serious
+     - Enables steer only later reads; queued requests are still granted and
+       issued.
+     - bench run ``config``
+   * - S5
+     - With a long timeout, a completion issued before a core reset arrives
+       after a hold-off of one default timeout and matches a new read.
+     - serious
+     - The hold-off after every core reset, with or without a reference
+       reset, lasts 256 ticks, longer than the longest programmable timeout.
+     - bench run ``reset``
+   * - P1
+     - A host that splits a completion off a 64-byte boundary puts two
+       rotations in one chunk, and the released data is wrong.
+     - serious
+     - A completion that leaves bytes remaining must end on a 64-byte
+       boundary; otherwise the slot ends with ``MALFORMED``.
+     - bench run ``errors``
+   * - P2
+     - A slot marked ended at the header stage can be read out before the
+       words of the completion ahead of it are written.
+     - serious
+     - A slot ends only after its last accepted word has reached the SRAM.
+     - receiver pipeline model; bench run ``workload``
+   * - P3
+     - The hold-off after the power-up reset keeps every run idle for 256 us.
+     - minor
+     - Software that knows no request is outstanding may end the hold-off by
+       writing ``HOLDOFF``.
+     - bench run ``reset`` (real hold-off) and all other runs (early end)
+   * - P4
+     - A configuration packet taken at the intake while earlier reads wait to
+       be cut would change their request size and ports.
+     - serious
+     - A configuration packet waits until every earlier read has been cut.
+     - bench run ``config``

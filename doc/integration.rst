@@ -1,0 +1,70 @@
+.. ============================================================================
+.. integration.rst    Notes for integrating the read splitter
+.. ============================================================================
+
+============================
+Read Splitter Integration
+============================
+
+The read splitter is delivered as one hard block with its own power grid, for
+a chip whose metal stack ends at M7. These notes give what the chip team
+needs to place, connect, time and test it.
+
+1. Views
+========
+
+``make handoff`` builds the views below from a clean checkout. Each is
+derived from the final routed database of the block.
+
+.. table:: Hand-off views
+
+   ======================= ==============================================
+   View                    Use
+   ======================= ==============================================
+   GDS                     layout, M1 to M7 only
+   LEF                     abstract for placement and routing
+   Liberty (SS, TT, FF)    timing views, one per corner
+   Verilog netlist         final netlist with scan chains
+   SPEF (per corner)       parasitics of the final layout
+   SDC (``func``, ``shift``) constraints by mode
+   Stack script            derives the M7 technology from the kit
+   ======================= ==============================================
+
+2. Placement and pins
+=====================
+
+The block is a 3:2 rectangle with its long side horizontal. The PCIe ports lie
+on the south edge in the order 0, 1, 2, 3 from west to east, so the four
+controllers sit south of the block in that order. ``core_clk`` and ``ref_clk``
+enter on the south edge between ports 1 and 2. The egress, descriptor and
+status ports lie on the north edge, the egress in the centre. Scan inputs lie
+on the west edge and scan outputs on the east edge.
+
+3. Clocks and resets
+====================
+
+``core_clk`` must arrive at the pin with the insertion delay of the PCIe
+controllers and the buffer fabric. Inside the block it has at most 380 ps of
+insertion delay and 60 ps of skew. ``ref_clk`` is asynchronous to
+``core_clk``, and the only crossing is the tick synchronizer inside the
+block.
+
+Both resets are asynchronous at the pins and must be held low for at least 8
+``core_clk`` cycles (``core_rst_n``) and 4 ``ref_clk`` cycles
+(``ref_rst_n``). After a core reset the block issues no request for 256 us
+unless software ends the hold-off (interface specification, section 2.4).
+
+4. Power
+========
+
+The grid is fed from VDD and VSS bumps on a staggered 40 um array on M7 over
+the block. The chip's bump array must land on these points. The block's
+static IR drop budget is its share of the 3% per rail of the specification,
+and the chip team must allow for the drop above the block.
+
+5. Test
+=======
+
+The block has full scan with the chains given in the netlist, each of at most
+800 flops and one clock. In shift mode both clocks run at 200 MHz with
+``scan_en`` high. The clock gates pass the clock while ``scan_en`` is high.
