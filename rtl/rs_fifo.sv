@@ -25,7 +25,7 @@ module rs_fifo #(
 
   assign head  = entries[read_ptr];
   assign empty = (count == 0);
-  assign full  = (count == DEPTH);
+  assign full  = (count == ($bits(count))'(DEPTH));
 
   // Pointers and count
   always_ff @(posedge clk) begin

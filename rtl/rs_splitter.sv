@@ -1,0 +1,223 @@
+// ============================================================================
+// rs_splitter.sv    Read cutting, port striping and request queues
+// ============================================================================
+
+module rs_splitter
+  import rs_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   test_en,
+
+  // Configuration
+  input  logic [1:0]             req_size,
+  input  logic [3:0]             port_enable,
+
+  // Oldest uncut read
+  input  logic                   fetch_valid,
+  output logic                   fetch_take,
+  input  logic [63:0]            fetch_address,
+  input  logic [21:0]            fetch_length,
+  input  logic [15:0]            fetch_read_id,
+  input  logic                   fetch_bad_length,
+  output logic                   read_finished,
+
+  // Request queues, to the allocator
+  output logic [PORTS-1:0]       queue_ready_next,
+  output logic [PORTS-1:0][63:0] queue_address,
+  output logic [PORTS-1:0][9:0]  queue_length,
+  output logic [PORTS-1:0][6:0]  queue_roq_index,
+  input  logic [PORTS-1:0]       queue_pop,
+
+  // Tag of a granted request
+  input  logic                   roq_tag_write,
+  input  logic [6:0]             roq_tag_index,
+  input  logic [6:0]             roq_tag,
+
+  // Release order queue head
+  output logic                   roq_valid,
+  output roq_entry_t             roq_head,
+  input  logic                   roq_pop,
+  input  logic                   ret_valid
+);
+
+  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_W     = 64 + 10 + 7;
+
+  // Current read
+  logic        current_valid;
+  logic        current_empty;
+  logic [3:0]  current_cause;
+  logic [63:0] current_address;
+  logic [21:0] current_remaining;
+  logic [9:0]  current_span;
+  logic [15:0] current_read_id;
+  logic        current_first;
+  logic        current_last;
+
+  // Request size
+  logic [9:0]  size_bytes;
+  logic [8:0]  size_mask;
+  logic [9:0]  load_span;
+
+  assign size_bytes = 10'd64 << req_size;
+  assign size_mask  = 9'(size_bytes - 1'b1);
+  assign load_span  = size_bytes - {1'b0, fetch_address[8:0] & size_mask};
+
+  // Port pointer, carried from read to read
+  // The target port is kept in a register, picked from the pointer that the
+  // current cycle leaves, so the step decision starts from flops.
+  logic [1:0]       port_pointer;
+  logic [1:0]       port_pointer_next;
+  logic             port_found;
+  logic             next_found;
+  logic [PORTS-1:0] next_pick;
+  logic [1:0]       next_target;
+  logic [PORTS-1:0] target_pick;
+  logic [1:0]       target;
+
+  rs_rr_pick #(
+    .N (PORTS)
+  ) u_target (
+    .request (port_enable),
+    .pointer (port_pointer_next),
+    .found   (next_found),
+    .pick    (next_pick),
+    .index   (next_target)
+  );
+
+  // Cut step
+  logic             roq_full;
+  logic [6:0]       roq_index;
+  logic [PORTS-1:0] queue_full;
+  logic [PORTS-1:0] queue_empty;
+  logic [PORTS-1:0] queue_push;
+  logic             last_request;
+  logic [9:0]       request_length;
+  logic             step;
+  logic             finishing;
+  roq_entry_t       entry;
+
+  // The last-request flag is kept in a register, off the fetch path
+  assign last_request   = current_last;
+  assign request_length = last_request ? current_remaining[9:0] : current_span;
+  assign step           = current_valid && !roq_full && (current_empty || !(|(queue_full & target_pick)));
+  assign finishing      = step && (current_empty || last_request);
+  assign read_finished  = finishing;
+  assign fetch_take     = fetch_valid && (!current_valid || finishing);
+  assign queue_push     = target_pick & {PORTS{step && !current_empty}};
+
+  assign port_pointer_next = (step && !current_empty) ? target + 1'b1 : port_pointer;
+
+  always_comb begin
+    entry           = '0;
+    entry.empty     = current_empty;
+    entry.cause     = current_empty ? current_cause : CAUSE_OK;
+    entry.port      = current_empty ? 2'd0 : target;
+    entry.offset    = current_address[8:0];
+    entry.length    = current_empty ? 10'd0 : request_length;
+    entry.read_id   = current_read_id;
+    entry.first     = current_first;
+    entry.last      = current_empty || last_request;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      current_valid <= 1'b0;
+      current_empty <= 1'b0;
+      current_cause <= CAUSE_OK;
+      current_first <= 1'b0;
+      port_pointer  <= '0;
+      port_found    <= 1'b1;
+      target_pick   <= 4'b0001;
+      target        <= '0;
+    end else begin
+      if (fetch_take) begin
+        current_valid <= 1'b1;
+        current_empty <= fetch_bad_length || !port_found;
+        current_cause <= fetch_bad_length ? CAUSE_BAD_LENGTH : CAUSE_NO_PORT;
+        current_first <= 1'b1;
+      end else if (finishing) begin
+        current_valid <= 1'b0;
+      end else if (step) begin
+        current_first <= 1'b0;
+      end
+      port_pointer <= port_pointer_next;
+      port_found   <= next_found;
+      target_pick  <= next_pick;
+      target       <= next_target;
+    end
+  end
+
+  // Address and count, no reset needed behind current_valid
+  logic [10:0] two_spans;
+
+  assign two_spans = 11'(current_span) + 11'(size_bytes);
+
+  always_ff @(posedge clk) begin
+    if (fetch_take) begin
+      current_address   <= fetch_address;
+      current_remaining <= fetch_length;
+      current_span      <= load_span;
+      current_read_id   <= fetch_read_id;
+      current_last      <= (fetch_length[21:10] == '0) && (fetch_length[9:0] <= load_span);
+    end else if (step) begin
+      current_address   <= current_address + 64'(current_span);
+      current_remaining <= current_remaining - 22'(current_span);
+      current_span      <= size_bytes;
+      current_last      <= (current_remaining[21:11] == '0) && (current_remaining[10:0] <= two_spans);
+    end
+  end
+
+  // Request queues, one a port
+  for (genvar p = 0; p < PORTS; p++) begin : g_queue
+    logic [QUEUE_W-1:0]               queue_head;
+    logic [$clog2(QUEUE_DEPTH+1)-1:0] queue_count;
+
+    rs_fifo #(
+      .WIDTH (QUEUE_W),
+      .DEPTH (QUEUE_DEPTH)
+    ) u_queue (
+      .clk       (clk),
+      .rst       (rst),
+      .push      (queue_push[p]),
+      .push_data ({current_address, request_length, roq_index}),
+      .pop       (queue_pop[p]),
+      .head      (queue_head),
+      .empty     (queue_empty[p]),
+      .full      (queue_full[p]),
+      .count     (queue_count)
+    );
+
+    assign queue_address[p]    = queue_head[QUEUE_W-1 -: 64];
+    assign queue_length[p]     = queue_head[16:7];
+    assign queue_roq_index[p]  = queue_head[6:0];
+    assign queue_ready_next[p] = !queue_empty[p] || queue_push[p];
+  end
+
+  // Release order queue
+  rs_order_queue u_order (
+    .clk             (clk),
+    .rst             (rst),
+    .test_en         (test_en),
+    .push            (step),
+    .push_entry      (entry),
+    .push_index      (roq_index),
+    .full            (roq_full),
+    .tag_write       (roq_tag_write),
+    .tag_write_index (roq_tag_index),
+    .tag_write_tag   (roq_tag),
+    .head_valid      (roq_valid),
+    .head            (roq_head),
+    .pop             (roq_pop),
+    .ret_valid       (ret_valid)
+  );
+
+  a_last_flag : assert property (@(posedge clk) disable iff (rst)
+    current_valid && !current_empty |-> current_last == ((current_remaining[21:10] == '0) && (current_remaining[9:0] <= current_span)));
+
+  // A request never crosses its size boundary
+  a_request_bound : assert property (@(posedge clk) disable iff (rst)
+    step && !current_empty |-> 11'(current_address[8:0] & size_mask) + 11'(request_length) <= 11'(size_bytes));
+
+endmodule
