@@ -1,0 +1,33 @@
+# ==============================================================================
+# tools.mk    Commands of the synthesis, layout, simulation and proof tools
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Threads
+# ------------------------------------------------------------------------------
+
+SYNTH_THREADS  := 4
+LAYOUT_THREADS := 4
+SIM_THREADS    := 2
+EQUIV_THREADS  := 4
+
+# ------------------------------------------------------------------------------
+# Commands
+# ------------------------------------------------------------------------------
+
+# Synthesis: PLATFORM_DIR NETLIST REPORT_DIR THREADS RTL_FILES..
+SYNTHESIZE     = gatesyn tools/synth.tcl
+SYNTH_VERSION  = gatesyn --version
+
+# Place and route: one Tcl script of OpenROAD commands a stage
+LAYOUT         = laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
+LAYOUT_VERSION = laypnr --version
+
+# Simulation: FILES.f and the top
+SIMULATE       = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+SIM_VERSION    = poppy --version
+
+# Equivalence of the last netlist with the RTL:
+# NETLIST HINTS_DIR RUN_DIR PLATFORM_DIR THREADS RTL_FILES..
+PROVE          = tclsh tools/eqcheck/prove.tcl
+PROVE_VERSION  = eqcheck --version
