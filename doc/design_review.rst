@@ -45,8 +45,8 @@ reading while writing the specification.
      - A 3-bit generation wraps after 8 grants, so a late completion after a
        timeout or a core reset lands in a new read's slot.
      - serious
-     - Quarantine after a timeout; no request for 256 ticks after a core
-       reset, completions dropped and counted.
+     - Quarantine after an ending with bytes remaining; no request for 512
+       ticks after a core reset, completions dropped and counted.
      - bench runs ``timeout`` and ``reset``
    * - R4
      - Odd lengths never satisfy "byte count equals payload"; a dropped
@@ -127,7 +127,8 @@ reading while writing the specification.
        after a hold-off of one default timeout and matches a new read.
      - serious
      - The hold-off after every core reset, with or without a reference
-       reset, lasts 256 ticks, longer than the longest programmable timeout.
+       reset, lasts 512 ticks, longer than the host bound at the longest
+       programmable timeout (511 ticks).
      - bench run ``reset``
    * - P1
      - A host that splits a completion off a 64-byte boundary puts two
@@ -143,7 +144,7 @@ reading while writing the specification.
      - A slot ends only after its last accepted word has reached the SRAM.
      - receiver pipeline model; bench run ``workload``
    * - P3
-     - The hold-off after the power-up reset keeps every run idle for 256 us.
+     - The hold-off after the power-up reset keeps every run idle for 512 us.
      - minor
      - Software that knows no request is outstanding may end the hold-off by
        writing ``HOLDOFF``.

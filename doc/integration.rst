@@ -51,7 +51,7 @@ block.
 
 Both resets are asynchronous at the pins and must be held low for at least 8
 ``core_clk`` cycles (``core_rst_n``) and 4 ``ref_clk`` cycles
-(``ref_rst_n``). After a core reset the block issues no request for 256 us
+(``ref_rst_n``). After a core reset the block issues no request for 512 us
 unless software ends the hold-off (interface specification, section 2.4).
 
 4. Power

@@ -52,8 +52,8 @@ sender holds valid and data until then.
    ``pcieN_cpl_credit``     out   1       one beat of credit, a pulse
    ``pcieN_cpl_active``     out   1       receiver out of reset, credits valid
    ``scan_en``              in    1       scan shift enable
-   ``scan_in``              in    32      scan chain inputs
-   ``scan_out``             out   32      scan chain outputs
+   ``scan_in``              in    45      scan chain inputs
+   ``scan_out``             out   45      scan chain outputs
    ======================== ===== ======= ==================================================
 
 The scan ports carry no function in the RTL, where ``scan_out`` is driven
@@ -116,11 +116,13 @@ The resets act as follows.
 2.4 Hold-off after a core reset
 -------------------------------
 
-Requests issued before a core reset can still be answered after it. After
-every core reset, with or without a reference reset, the block therefore
-issues no request until 256 ticks have passed, which is longer than the
-longest programmable timeout (255 us). During the hold-off every completion
-beat is dropped, each completion is counted in ``DROP_COUNT``, descriptors
+Requests issued before a core reset can still be answered after it, up to
+the host bound of section 7.4, which is 511 ticks at the largest
+``TIMEOUT``. After every core reset, with or without a reference reset, the
+block therefore issues no request until 512 ticks have passed. During the
+hold-off every completion beat that enters the input register is dropped,
+even if the hold-off has ended when it reaches the header check, and each
+completion is counted in ``DROP_COUNT``. Descriptors
 are accepted, reads are cut into requests and configuration packets are
 answered, but no tag is granted. Software that knows that no request can be
 outstanding (for example at power-up, with the links down) can end the
@@ -199,7 +201,7 @@ A configuration packet reads or writes one register.
 A configuration packet waits in the intake until every earlier read has been
 cut into requests. It then takes effect and its reply is queued. Request
 size and port enables apply to the reads that follow it. Tag limits apply
-from the next grant. The timeout applies to tags granted after it takes
+from the next grant. The timeout applies to requests sent after it takes
 effect.
 
 3.3 Registers
@@ -408,7 +410,9 @@ counted once in ``DROP_COUNT``.
 
 The receiver keeps the remaining byte count of each outstanding tag, which
 starts at the request's length. An accepted completion is checked in the
-order below, and the first failing check gives the slot's cause.
+order below. A slot keeps the cause of its first failure in time, so a later
+error, mismatch or timeout ends a poisoned slot but leaves its cause
+``POISONED``.
 
 .. table:: Completion checks
 
@@ -437,19 +441,29 @@ counting, and later completions for its tag are dropped and counted.
 7.3 Timeout
 -----------
 
-Every tag is checked against its deadline at least once every 128 cycles.
-A tag still outstanding ``TIMEOUT + 1`` ticks after its grant (``TIMEOUT``
-read at the grant) ends its slot with cause ``TIMEOUT``. A completion that
-ends the slot in the same cycle as the timeout wins. Otherwise the timeout
-wins, and the completion's later beats are dropped.
+A request's deadline is ``TIMEOUT + 1`` ticks after its header is accepted
+on ``pcieN_req`` (``TIMEOUT`` as in force then), so a request that waits in
+its output stage does not time out. Every tag is checked against its
+deadline at least once every 128 cycles, and a slot still open after its
+deadline ends with cause ``TIMEOUT``. A completion's header checks are made
+at its first beat, and its effect on the slot (count, cause, ending) takes
+place at its last beat. A completion that ends the slot in the same cycle as
+the timeout wins. Otherwise the timeout wins: the beat in the header stage in
+that cycle is still written, and the completion's later beats are dropped.
 
 7.4 Tag return and quarantine
 -----------------------------
 
 A tag returns to the pool after its slot has been read out. If the slot ended
-with bytes still remaining (any error but ``POISONED``), completions for it
-may still be in flight, so the tag stays out of the pool for a further
-``TIMEOUT + 1`` ticks (quarantine) before it can be granted again.
+with bytes still remaining, whatever its cause, completions for it may still
+be in flight. The tag then stays out of the pool until ``TIMEOUT + 1`` ticks
+after the later of its read-out and its deadline (quarantine).
+
+The host must answer a request within ``2 x TIMEOUT + 1`` ticks of its
+header (the host bound). Within that bound a late completion always finds
+its tag in quarantine, or its slot ended, and is dropped and counted. A
+completion later than the bound can still be dropped by the generation
+check, but this is not guaranteed.
 
 7.5 Write latency
 -----------------

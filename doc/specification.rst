@@ -180,9 +180,9 @@ seen every 128 cycles (91 ns). Errors mark the slot, the read is still
 released in order with ``egress_error`` on the beats of that slot, and the
 done record gives the first cause.
 
-After every core reset the block issues no request for 256 ticks, longer
-than the longest programmable timeout, because requests issued before the
-reset can still be answered. Completions that arrive meanwhile are dropped
+After every core reset the block issues no request for 512 ticks, longer
+than the host bound at the longest programmable timeout (2 x 255 + 1 ticks),
+because requests issued before the reset can still be answered. Completions that arrive meanwhile are dropped
 and counted.
 
 8. Clocks, resets and test
