@@ -132,7 +132,7 @@ early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF) --early $(EARLY_INPUT) --out $(BUILD)/signoff/early -j 4
 
 # The last netlist that the flow has written, against the RTL
-EQUIV_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).v) $(SYNTH_NETLIST))
+EQUIV_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).v $(BUILD)/place/$(TOP).v) $(SYNTH_NETLIST))
 
 prove: $(SYNTH_NETLIST)
 	$(PROVE) $(EQUIV_NETLIST) $(BUILD)/synth/hints $(BUILD)/prove $(PLATFORM) $(EQUIV_THREADS) $(RTL)

@@ -93,13 +93,29 @@ set_input_delay  {*}$core_outside -min 0   $stream_inputs
 set_output_delay {*}$core_outside -max 360 $stream_outputs
 set_output_delay {*}$core_outside -min 0   $stream_outputs
 
-# Scan ports
-set scan_inputs  [get_ports {scan_en scan_in*}]
-set scan_outputs [get_ports scan_out*]
+# Scan ports. The chain of the ref_clk flops is stitched to the last index.
+set ref_chain    44
+set core_scan_in  {scan_en}
+set core_scan_out {}
+for {set chain 0} {$chain < $ref_chain} {incr chain} {
+  lappend core_scan_in  "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set scan_inputs  [get_ports $core_scan_in]
+set scan_outputs [get_ports $core_scan_out]
+set ref_scan_in  [get_ports "scan_in\[$ref_chain\]"]
+set ref_scan_out [get_ports "scan_out\[$ref_chain\]"]
 set_input_delay  {*}$core_outside -max 360 $scan_inputs
 set_input_delay  {*}$core_outside -min 0   $scan_inputs
 set_output_delay {*}$core_outside -max 360 $scan_outputs
 set_output_delay {*}$core_outside -min 0   $scan_outputs
+
+# The ref_clk chain's ports
+set ref_outside [at_mean_arrival ref_clk]
+set_input_delay  {*}$ref_outside -max 360 $ref_scan_in
+set_input_delay  {*}$ref_outside -min 0 $ref_scan_in
+set_output_delay {*}$ref_outside -max 360 $ref_scan_out
+set_output_delay {*}$ref_outside -min 0 $ref_scan_out
 
 # ------------------------------------------------------------------------------
 # Asynchronous resets
@@ -126,4 +142,12 @@ set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks core_clk]
 if {[info exists ::env(RS_SCAN_FREE)]} {
   set_max_delay 714 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ref_clk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ref_clk]
+}
+
+# In the layout flow alone, the free scan enable has no setup check at this
+# period: it is static in functional mode and switches only in shift mode,
+# whose 5 ns setup is timed by shift.sdc. Its hold checks stay, so that hold
+# repair covers the shift paths.
+if {[info exists ::env(RS_SCAN_FREE)]} {
+  set_false_path -setup -from [get_ports scan_en]
 }

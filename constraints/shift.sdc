@@ -51,12 +51,29 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 
 # Scan chains
-set scan_inputs  [get_ports scan_in*]
-set scan_outputs [get_ports scan_out*]
+# The chain of the ref_clk flops is stitched to the last index.
+set ref_chain    44
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < $ref_chain} {incr chain} {
+  lappend core_scan_in  "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set scan_inputs  [get_ports $core_scan_in]
+set scan_outputs [get_ports $core_scan_out]
+set ref_scan_in  [get_ports "scan_in\[$ref_chain\]"]
+set ref_scan_out [get_ports "scan_out\[$ref_chain\]"]
 set_input_delay  {*}$core_outside -max 1000 $scan_inputs
 set_input_delay  {*}$core_outside -min 0    $scan_inputs
 set_output_delay {*}$core_outside -max 1000 $scan_outputs
 set_output_delay {*}$core_outside -min 0    $scan_outputs
+
+# The ref_clk chain's ports
+set ref_outside [at_mean_arrival ref_clk]
+set_input_delay  {*}$ref_outside -max 1000 $ref_scan_in
+set_input_delay  {*}$ref_outside -min 0 $ref_scan_in
+set_output_delay {*}$ref_outside -max 1000 $ref_scan_out
+set_output_delay {*}$ref_outside -min 0 $ref_scan_out
 
 # Functional ports, which the tester drives and strobes at the shift clock
 set data_inputs [get_ports {

@@ -1,0 +1,76 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# check_stage.py    Holds a stage report to zero slack and clean structure
+# ==============================================================================
+"""Usage: check_stage.py STAGE_REPORT PENDING
+
+Reads the summary line that flow/report.tcl writes at the end of a stage's
+timing report, and fails on negative setup slack, unconstrained endpoints,
+unconnected supply pins or illegal macros, unless signoff/pending lists the
+figure under the project's own key (STAGE_setup_wns, unconstrained_endpoints).
+"""
+
+import re
+import sys
+
+
+def pending_keys(path):
+    keys = set()
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields and not fields[0].startswith("#"):
+                keys.add(fields[0])
+    return keys
+
+
+def main():
+    if len(sys.argv) != 3:
+        print(__doc__)
+        return 2
+    report, pending = sys.argv[1:]
+    try:
+        text = open(report).read()
+        keys = pending_keys(pending)
+    except OSError as error:
+        print(f"FAIL  stage report  {error}")
+        return 1
+
+    summaries = re.findall(r"^stage (\S+): (.*)$", text, re.MULTILINE)
+    if not summaries:
+        print(f"FAIL  stage report  no summary line in {report}")
+        return 1
+    stage, fields = summaries[-1]
+    figures = dict(re.findall(r"(\w+) (-?[0-9.]+)", fields))
+    needed = ["setup_wns_ps", "setup_tns_ps", "unconstrained_endpoints",
+              "inputs_without_delay", "unconnected_supply_pins", "illegal_macros"]
+    missing = [name for name in needed if name not in figures]
+    if missing:
+        print(f"FAIL  stage report  {stage}: no figure {', '.join(missing)}")
+        return 1
+
+    failures = 0
+    checks = [
+        ("setup slack", float(figures["setup_wns_ps"]) >= 0.0,
+         f"{stage}_setup_wns", f"WNS {figures['setup_wns_ps']} ps, TNS {figures['setup_tns_ps']} ps"),
+        ("constrained", int(figures["unconstrained_endpoints"]) == 0,
+         "unconstrained_endpoints", f"{figures['unconstrained_endpoints']} unconstrained endpoints"),
+        ("supplies", int(figures["unconnected_supply_pins"]) == 0,
+         None, f"{figures['unconnected_supply_pins']} unconnected supply pins"),
+        ("macros", int(figures["illegal_macros"]) == 0,
+         None, f"{figures['illegal_macros']} illegal macros"),
+    ]
+    for name, good, key, detail in checks:
+        if good:
+            print(f"PASS  {name:<12} {detail}")
+        elif key is not None and key in keys:
+            print(f"OPEN  {name:<12} {detail} (pending: {key})")
+        else:
+            print(f"FAIL  {name:<12} {detail}")
+            failures += 1
+    print(f"stage check {stage}: {'FAIL' if failures else 'PASS'}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,101 @@
+# ==============================================================================
+# settings.tcl    Inputs and settings of the layout stages
+# ==============================================================================
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+set design        read_splitter
+set platform_dir  [setting PLATFORM_DIR  build/platform]
+set build_dir     [setting BUILD_DIR     build]
+set netlist       [setting SYNTH_NETLIST $build_dir/synth/$design.v]
+set sdc_file      [setting SDC_FILE      constraints/func.sdc]
+set tech_lef      [setting TECH_LEF      [lindex [glob -nocomplain $platform_dir/lef/*tech*.lef] 0]]
+set rc_script     [setting SET_RC_TCL    $platform_dir/setRC.tcl]
+set tracks_script [setting MAKE_TRACKS   $platform_dir/openRoad/make_tracks.tcl]
+if {$tech_lef eq "" || ![file exists $tech_lef]} {
+  error "no technology LEF in $platform_dir/lef; derive the platform first"
+}
+
+# Cell views of every flavour in the netlist, at the SS corner
+set vt_flavours   [setting VT_FLAVOURS {L SL}]
+set macro_cells   {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64}
+
+set cell_lefs {}
+set liberty_files {}
+foreach vt $vt_flavours {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  foreach family [list AO_${vt}VT_SS_nldm_211120.lib.gz INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
+                       OA_${vt}VT_SS_nldm_211120.lib.gz SEQ_${vt}VT_SS_nldm_220123.lib \
+                       SIMPLE_${vt}VT_SS_nldm_211120.lib.gz] {
+    lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_$family
+  }
+}
+foreach macro $macro_cells {
+  lappend cell_lefs     $platform_dir/lef/$macro.lef
+  lappend liberty_files $platform_dir/lib/NLDM/$macro.lib
+}
+
+# ------------------------------------------------------------------------------
+# Stage databases
+# ------------------------------------------------------------------------------
+
+set floorplan_db  $build_dir/floorplan/$design.odb
+set pdn_db        $build_dir/pdn/$design.odb
+set place_db      $build_dir/place/$design.odb
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set core_utilization   58.0        ;# cells and macros over the core, percent
+set core_aspect        1.5         ;# core width over height
+set core_margin        2.16        ;# core to die edge, um
+set macro_halo         {1.08 2.16} ;# rows kept clear around macros, x and y, um
+set bank_channel       10.8        ;# between the pin edges of a bank pair, um
+set strip_min_height   20.0        ;# least south strip under the bank columns, um
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_chain_limit   800         ;# flops in one chain
+set scan_chain_fill    0.9         ;# planned share of the limit
+
+# ------------------------------------------------------------------------------
+# Placement and routing
+# ------------------------------------------------------------------------------
+
+set signal_layers      M2-M7
+set clock_layers       M4-M7
+set place_density      0.60
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+proc read_libraries {with_liberty} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  if {$with_liberty} {
+    foreach lib $::liberty_files {
+      read_liberty $lib
+    }
+  }
+}
+
+proc write_stage {db_file} {
+  file mkdir [file dirname $db_file]
+  write_db  $db_file
+  write_def [file rootname $db_file].def
+}
