@@ -104,6 +104,10 @@ module rs_control
   logic             issue_any;
   logic [6:0]       issue_roq_index;
 
+  // Headers taken
+  logic [PORTS-1:0]      sent_valid;
+  logic [PORTS-1:0][6:0] sent_tag;
+
   // Quarantine ends
   logic       release_valid;
   logic [6:0] release_tag;
@@ -240,6 +244,8 @@ module rs_control
       .req_valid      (req_valid[p]),
       .req_ready      (req_ready[p]),
       .req_data       (req_data[p]),
+      .sent_valid     (sent_valid[p]),
+      .sent_tag       (sent_tag[p]),
       .iss_valid      (iss_valid[p]),
       .iss_tag        (iss_tag[p]),
       .iss_wire_tag   (iss_wire_tag[p]),
@@ -266,6 +272,8 @@ module rs_control
     .holdoff        (holdoff),
     .grant_valid    (issue_any),
     .grant_tag      (issue_tag),
+    .sent_valid     (sent_valid),
+    .sent_tag       (sent_tag),
     .ret_valid      (ret_valid),
     .ret_has_tag    (ret_has_tag),
     .ret_tag        (ret_tag),
@@ -294,5 +302,29 @@ module rs_control
     .status_ready (status_ready),
     .status_data  (status_data)
   );
+
+  // No timeout before the send
+  // A tag counts as unsent from its grant until its header is taken on a
+  // request port, read back from the header itself.
+  logic [TAGS-1:0] unsent;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unsent <= '0;
+    end else begin
+      for (int t = 0; t < TAGS; t++) begin
+        if (issue_any && issue_tag == 7'(t)) begin
+          unsent[t] <= 1'b1;
+        end
+        for (int p = 0; p < PORTS; p++) begin
+          if (req_valid[p] && req_ready[p] && req_data[p][46:40] == 7'(t)) begin
+            unsent[t] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  a_timeout_sent : assert property (@(posedge clk) disable iff (rst) to_valid |-> !unsent[to_tag]);
 
 endmodule

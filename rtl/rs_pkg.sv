@@ -16,8 +16,8 @@ package rs_pkg;
   localparam int LANES         = 4;
   localparam int CHUNKS        = 8;
   localparam int CREDITS       = 40;
-  localparam int SCAN_CHAINS   = 32;
-  localparam int HOLDOFF_TICKS = 256;
+  localparam int SCAN_CHAINS   = 45;
+  localparam int HOLDOFF_TICKS = 512;
 
   // A word presented to the store in cycle t is in its SRAM at the edge that
   // ends cycle t + XBAR_LATENCY - 1 (crossbar register, bank register, write).

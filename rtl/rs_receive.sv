@@ -54,6 +54,7 @@ module rs_receive
   logic [PORTS-1:0]      update_end;
   logic [PORTS-1:0][3:0] update_cause;
   logic [PORTS-1:0]      update_poisoned;
+  logic [PORTS-1:0][9:0] update_take;
 
   // Receivers
   for (genvar p = 0; p < PORTS; p++) begin : g_port
@@ -85,6 +86,7 @@ module rs_receive
       .update_end      (update_end[p]),
       .update_cause    (update_cause[p]),
       .update_poisoned (update_poisoned[p]),
+      .update_take     (update_take[p]),
       .wr_valid        (wr_valid[p]),
       .wr_tag          (wr_tag[p]),
       .wr_chunk        (wr_chunk[p]),
@@ -110,6 +112,7 @@ module rs_receive
     .update_end      (update_end),
     .update_cause    (update_cause),
     .update_poisoned (update_poisoned),
+    .update_tail     (wr_valid),
     .to_valid        (to_valid),
     .to_tag          (to_tag),
     .free_valid      (free_valid),
@@ -118,5 +121,56 @@ module rs_receive
     .tag_cause       (tag_cause),
     .tag_quarantine  (tag_quarantine)
   );
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // Bytes still owed per tag, kept for the checks alone. Only completions
+  // that pass checks 1 to 3 take bytes.
+  logic [TAGS-1:0][9:0] owed;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (update_valid[p] && (update_cause[p] == CAUSE_OK)) begin
+        owed[update_tag[p]] <= owed[update_tag[p]] - update_take[p];
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (iss_valid[p]) begin
+        owed[iss_tag[p]] <= iss_length[p];
+      end
+    end
+  end
+
+  for (genvar t = 0; t < TAGS; t++) begin : g_owed
+    a_quarantine_owed : assert property (@(posedge clk) disable iff (rst)
+      tag_ended[t] |-> (tag_quarantine[t] == (owed[t] != 10'd0)));
+  end
+
+  // No word of a slot is still on its way to the banks once it has ended.
+  // A word on wr_* in cycle c is written at the edge that ends cycle
+  // c + XBAR_LATENCY - 1.
+  for (genvar p = 0; p < PORTS; p++) begin : g_landing
+    logic [XBAR_LATENCY-1:0]      landing_valid;
+    logic [XBAR_LATENCY-1:0][6:0] landing_tag;
+
+    assign landing_valid[0] = wr_valid[p];
+    assign landing_tag[0]   = wr_tag[p];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        landing_valid[XBAR_LATENCY-1:1] <= '0;
+      end else begin
+        landing_valid[XBAR_LATENCY-1:1] <= landing_valid[XBAR_LATENCY-2:0];
+      end
+      landing_tag[XBAR_LATENCY-1:1] <= landing_tag[XBAR_LATENCY-2:0];
+    end
+
+    for (genvar k = 0; k < XBAR_LATENCY; k++) begin : g_stage
+      a_write_before_end : assert property (@(posedge clk) disable iff (rst)
+        landing_valid[k] |-> !tag_ended[landing_tag[k]]);
+    end
+  end
 
 endmodule

@@ -42,6 +42,7 @@ module rs_receiver
   output logic         update_end,
   output logic [3:0]   update_cause,
   output logic         update_poisoned,
+  output logic [9:0]   update_take,
 
   // Word writes
   output logic         wr_valid,
@@ -64,6 +65,7 @@ module rs_receiver
   logic                in_valid;
   logic                in_sop;
   logic                in_eop;
+  logic                in_held;
   logic [127:0]        in_data;
   logic [CREDIT_W-1:0] credits_owed;
   logic [CREDIT_W-1:0] credits_due;
@@ -76,9 +78,13 @@ module rs_receiver
     end
   end
 
+  // The hold-off is sampled with the beat. A beat taken in its last cycle
+  // is still dropped, because its tag can be granted again before the beat
+  // reaches the header check.
   always_ff @(posedge clk) begin
     in_sop  <= cpl_sop;
     in_eop  <= cpl_eop;
+    in_held <= holdoff;
     in_data <= cpl_data;
   end
 
@@ -175,8 +181,25 @@ module rs_receiver
   logic [1:0]  head_shift;
   logic        head_same_ahead;
   logic        head_same_current;
+  logic        head_held;
   logic        head_timed_out;
   logic [6:0]  current_tag;
+  logic        to_last_valid;
+  logic [6:0]  to_last_tag;
+
+  // The slot state table applies a timeout two cycles after to_valid, so a
+  // timeout in the table read cycle or the one before is forwarded here
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      to_last_valid <= 1'b0;
+    end else begin
+      to_last_valid <= to_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    to_last_tag <= to_tag;
+  end
 
   always_ff @(posedge clk) begin
     if (in_valid && in_sop) begin
@@ -193,8 +216,10 @@ module rs_receiver
       head_words         <= in_words;
       head_shift         <= ~in_lower_address[3:2];
       head_same_ahead    <= (in_tag == head_tag);
-      head_same_current <= (in_tag == current_tag);
-      head_timed_out     <= to_valid && (to_tag == in_tag);
+      head_same_current  <= (in_tag == current_tag);
+      head_held          <= in_held;
+      head_timed_out     <= (to_valid && (to_tag == in_tag))
+                         || (to_last_valid && (to_last_tag == in_tag));
     end
   end
 
@@ -253,7 +278,9 @@ module rs_receiver
   // Completion being written, loaded by each first beat in this stage
   logic        current_accept;
   logic        current_write;
-  logic        current_killed;
+  logic        current_cut;
+  logic        current_stopped;
+  logic [9:0]  current_take;
   logic [3:0]  current_status_cause;
   logic        current_malformed;
   logic        current_mismatch;
@@ -270,7 +297,7 @@ module rs_receiver
 
   assign current_error = (current_status_cause != CAUSE_OK) || current_malformed
                       || current_beats_bad || current_mismatch;
-  assign current_open_after = current_accept && !current_killed && !current_error
+  assign current_open_after = current_accept && !current_cut && !current_error
                            && !current_last_part;
 
   // Slot state as left by completions still in flight. The one that ended
@@ -341,15 +368,18 @@ module rs_receiver
     end
   end
 
-  assign head_accept = open_now && (context_wire_tag == head_wire_tag) && !holdoff;
+  assign head_accept = open_now && (context_wire_tag == head_wire_tag) && !head_held
+                    && !head_timed_out;
   assign head_write  = head_accept && (head_status_cause == CAUSE_OK) && !head_malformed
                     && !head_mismatch;
-  assign head_killed = head_timed_out || (to_valid && (to_tag == head_tag));
+  assign head_killed = to_valid && (to_tag == head_tag);
   assign head_offset = started_now ? {chunk_now, 6'd0} : context_offset;
   assign head_end    = {1'b0, head_offset} + head_take;
 
   // Word slots: slot s holds the tail of beat s-1 and the head of beat s,
-  // and the last slot follows the last beat by one cycle
+  // and the last slot follows the last beat by one cycle. A timeout of the
+  // tag while beat s is in this stage still lets slot s + 1 out, so that
+  // beat is written whole, and stops every later slot.
   logic         slot_now;
   logic         current_timed_out;
   logic         emit;
@@ -359,7 +389,7 @@ module rs_receiver
   assign slot_now          = (beat_valid && !beat_sop) || tail_pending;
   assign current_timed_out = to_valid && (to_tag == current_tag);
   assign emit              = slot_now && (current_words_left != 6'd0) && current_write
-                          && !current_killed && !current_timed_out;
+                          && !current_stopped;
   assign window            = {beat_data, held_data};
 
   // The held beat loads from its own copy of the valid bit, which would
@@ -394,17 +424,22 @@ module rs_receiver
     end
   end
 
+  // Timeouts of the current completion: cut holds those from its first
+  // beat to the last cycle, stopped those up to the cycle before
   always_ff @(posedge clk) begin
     if (rst) begin
-      current_accept <= 1'b0;
-      current_write  <= 1'b0;
-      current_killed <= 1'b0;
+      current_accept  <= 1'b0;
+      current_write   <= 1'b0;
+      current_cut     <= 1'b0;
+      current_stopped <= 1'b0;
     end else if (beat_valid && beat_sop) begin
-      current_accept <= head_accept;
-      current_write  <= head_write;
-      current_killed <= head_killed;
+      current_accept  <= head_accept;
+      current_write   <= head_write;
+      current_cut     <= head_killed;
+      current_stopped <= 1'b0;
     end else begin
-      current_killed <= current_killed || current_timed_out;
+      current_cut     <= current_cut || current_timed_out;
+      current_stopped <= current_cut;
     end
   end
 
@@ -416,6 +451,7 @@ module rs_receiver
       current_mismatch     <= head_mismatch;
       current_last_part    <= head_last_part;
       current_poisoned     <= head_poisoned;
+      current_take         <= head_take;
       current_chunk        <= head_end[8:6];
       current_shift        <= head_shift;
       current_word         <= head_offset[8:4];
@@ -454,8 +490,10 @@ module rs_receiver
     wr_data  <= window[32*current_shift +: 128];
   end
 
-  // The update leaves with the last word slot, so a completion that has
-  // been cut by its timeout sends none
+  // The update leaves with the last word slot. A timeout before the last
+  // beat cuts the completion, and it sends none. A timeout in the cycle of
+  // the last beat or later meets the update in the slot state table, which
+  // applies both in that order.
   logic [3:0] current_cause;
 
   always_comb begin
@@ -474,7 +512,7 @@ module rs_receiver
     if (rst) begin
       update_valid <= 1'b0;
     end else begin
-      update_valid <= tail_pending && current_accept && !current_killed && !current_timed_out;
+      update_valid <= tail_pending && current_accept && !current_stopped;
     end
   end
 
@@ -484,6 +522,7 @@ module rs_receiver
     update_end      <= current_error || current_last_part;
     update_cause    <= current_cause;
     update_poisoned <= current_poisoned;
+    update_take     <= current_take;
   end
 
   // ==========================================================================
@@ -528,7 +567,7 @@ module rs_receiver
   assign bound_tag   = beat_sop ? head_tag : current_tag;
   assign bound_payload = beat_valid && (beat_index <= head_last_beat)
                       && (beat_sop ? (head_write && !head_killed)
-                                   : (current_write && !current_killed));
+                                   : (current_write && !current_cut));
 
   // Each target waits here until its word leaves, for at most WORD_WINDOW
   // cycles

@@ -22,6 +22,10 @@ module rs_requester (
   input  logic         req_ready,
   output logic [127:0] req_data,
 
+  // Header taken, to the timer
+  output logic         sent_valid,
+  output logic [6:0]   sent_tag,
+
   // Tag context of the receiver
   output logic         iss_valid,
   output logic [6:0]   iss_tag,
@@ -125,6 +129,21 @@ module rs_requester (
       iss_offset   <= address[8:0];
       iss_length   <= length;
     end
+  end
+
+  // Header taken
+  // The tag index is bits [6:0] of the wire tag in both tag modes, so it is
+  // read back from DW 1 of the header instead of being carried beside it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sent_valid <= 1'b0;
+    end else begin
+      sent_valid <= req_valid && req_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sent_tag <= req_data[46:40];
   end
 
   a_room : assert property (@(posedge clk) disable iff (rst) !(issue_valid && pending_full));

@@ -26,6 +26,7 @@ module rs_tag_state
   input  logic [PORTS-1:0]      update_end,
   input  logic [PORTS-1:0][3:0] update_cause,
   input  logic [PORTS-1:0]      update_poisoned,
+  input  logic [PORTS-1:0]      update_tail,
 
   // Timeout and slot return
   input  logic                  to_valid,
@@ -39,8 +40,9 @@ module rs_tag_state
   output logic [TAGS-1:0]       tag_quarantine
 );
 
-  // A slot's last word is on wr_* no later than its end event, and its
-  // bank write lands XBAR_LATENCY - 1 cycles after that.
+  // An end event at cycle x has the slot's last word on wr_* at cycle x,
+  // or at x - 1 for a completion whose last word slot put out no word.
+  // The bank write lands XBAR_LATENCY - 1 cycles after the word.
   localparam int END_STAGES = XBAR_LATENCY - 1;
 
   // Per-tag state
@@ -48,6 +50,34 @@ module rs_tag_state
   logic [TAGS-1:0][1:0]  owner;
   logic [TAGS-1:0]       started;
   logic [TAGS-1:0][2:0]  chunk;
+
+  // ==========================================================================
+  // Timeout delay
+  // ==========================================================================
+
+  // A completion updates the table two cycles after its last beat. The
+  // timeout is delayed by as much, so that both meet in the order in which
+  // they reached the header stage. Only a timeout of an open slot is kept,
+  // which also keeps a repeated one off a tag issued again meanwhile.
+  logic       timeout_armed;
+  logic [6:0] timeout_armed_tag;
+  logic       timeout_valid;
+  logic [6:0] timeout_tag;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      timeout_armed <= 1'b0;
+      timeout_valid <= 1'b0;
+    end else begin
+      timeout_armed <= to_valid && counting[to_tag];
+      timeout_valid <= timeout_armed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    timeout_armed_tag <= to_tag;
+    timeout_tag       <= timeout_armed_tag;
+  end
 
   // ==========================================================================
   // Slot rows
@@ -61,12 +91,16 @@ module rs_tag_state
     logic [1:0]       issue_port;
     logic             update_hit;
     logic             end_hit;
+    logic             end_with_word;
     logic             timeout_hit;
     logic             free_hit;
     logic [2:0]       chunk_in;
     logic [3:0]       cause_in;
     logic             poisoned_in;
     logic [3:0]       end_cause;
+    logic [3:0]       timeout_cause;
+    logic             ending_now;
+    logic             ending_late;
     logic             row_load;
     logic             row_clk;
 
@@ -88,12 +122,13 @@ module rs_tag_state
                            && (row_owner == 2'(p));
     end
 
-    assign issue_hit   = |issue_hits;
-    assign issue_port  = {issue_hits[3] || issue_hits[2], issue_hits[3] || issue_hits[1]};
-    assign update_hit  = |update_hits;
-    assign end_hit     = |(update_hits & update_end);
-    assign timeout_hit = to_valid && (to_tag == 7'(t)) && row_counting && !end_hit;
-    assign free_hit    = free_valid && (free_tag == 7'(t));
+    assign issue_hit     = |issue_hits;
+    assign issue_port    = {issue_hits[3] || issue_hits[2], issue_hits[3] || issue_hits[1]};
+    assign update_hit    = |update_hits;
+    assign end_hit       = |(update_hits & update_end);
+    assign end_with_word = |(update_hits & update_end & update_tail);
+    assign timeout_hit   = timeout_valid && (timeout_tag == 7'(t)) && row_counting && !end_hit;
+    assign free_hit      = free_valid && (free_tag == 7'(t));
 
     // Only the owner port updates a tag, so the selects are one-hot
     always_comb begin
@@ -107,10 +142,23 @@ module rs_tag_state
       end
     end
 
-    // A count that reaches zero ends the slot as poisoned if any of its
-    // completions was
-    assign end_cause = (cause_in != CAUSE_OK) ? cause_in
-                     : ((row_poisoned || poisoned_in) ? CAUSE_POISONED : CAUSE_OK);
+    // The first failure in time is kept: a poisoned slot stays poisoned
+    // whatever ends it, and a completion's own failing check comes before
+    // its poisoned bit
+    always_comb begin
+      if (row_poisoned) begin
+        end_cause = CAUSE_POISONED;
+      end else if (cause_in != CAUSE_OK) begin
+        end_cause = cause_in;
+      end else if (poisoned_in) begin
+        end_cause = CAUSE_POISONED;
+      end else begin
+        end_cause = CAUSE_OK;
+      end
+    end
+
+    // A timeout can meet only a completion that leaves the slot open
+    assign timeout_cause = (row_poisoned || poisoned_in) ? CAUSE_POISONED : CAUSE_TIMEOUT;
 
     // The row loads only on its own events
     assign row_load = rst || issue_hit || update_hit || timeout_hit;
@@ -135,24 +183,33 @@ module rs_tag_state
         row_started  <= 1'b1;
         row_chunk    <= chunk_in;
         row_poisoned <= row_poisoned || poisoned_in;
+        // Quarantine when bytes are still owed: a completion that ends
+        // the slot without a failing check of its own has taken the last
+        // of them, and an error or a timeout leaves some
         if (end_hit) begin
           row_counting   <= 1'b0;
           row_cause      <= end_cause;
           row_quarantine <= (cause_in != CAUSE_OK);
         end else if (timeout_hit) begin
           row_counting   <= 1'b0;
-          row_cause      <= CAUSE_TIMEOUT;
+          row_cause      <= timeout_cause;
           row_quarantine <= 1'b1;
         end
       end
     end
 
-    // End events reach tag_ended through a fixed delay line
+    // End events reach tag_ended in the cycle after the bank write of the
+    // slot's last word. An ending without a word in its own cycle joins
+    // the delay line one stage late.
+    assign ending_late = end_with_word || timeout_hit;
+    assign ending_now  = end_hit && !end_with_word;
+
     always_ff @(posedge clk) begin
       if (rst) begin
         row_ending <= '0;
       end else begin
-        row_ending <= (row_ending << 1) | END_STAGES'(end_hit || timeout_hit);
+        row_ending <= (row_ending << 1) | END_STAGES'(ending_late)
+                    | (END_STAGES'(ending_now) << (END_STAGES - 1));
       end
     end
 
@@ -163,6 +220,11 @@ module rs_tag_state
         row_ended <= 1'b1;
       end
     end
+
+    // The cause and quarantine of an ended slot hold until it is freed
+    a_end_stable : assert property (@(posedge clk) disable iff (rst)
+      (row_ended && !free_hit && !issue_hit)
+      |=> (row_ended && $stable(row_cause) && $stable(row_quarantine)));
 
     assign counting[t]       = row_counting;
     assign owner[t]          = row_owner;
@@ -178,23 +240,27 @@ module rs_tag_state
   // Lookups
   // ==========================================================================
 
-  // A lookup also sees the update of its own port in the same cycle
+  // A lookup also sees the update of its own port and the timeout that the
+  // rows take in the same cycle
   for (genvar p = 0; p < PORTS; p++) begin : g_lookup
 
     logic [TAGS-1:0] open_here;
     logic            update_same;
+    logic            timeout_same;
 
     for (genvar t = 0; t < TAGS; t++) begin : g_open
       assign open_here[t] = counting[t] && (owner[t] == 2'(p));
     end
 
-    assign update_same = update_valid[p] && (update_tag[p] == lookup_tag[p]);
+    assign update_same  = update_valid[p] && (update_tag[p] == lookup_tag[p]);
+    assign timeout_same = timeout_valid && (timeout_tag == lookup_tag[p]);
 
     always_ff @(posedge clk) begin
       if (rst) begin
         lookup_open[p] <= 1'b0;
       end else begin
-        lookup_open[p] <= open_here[lookup_tag[p]] && !(update_same && update_end[p]);
+        lookup_open[p] <= open_here[lookup_tag[p]] && !(update_same && update_end[p])
+                       && !timeout_same;
       end
     end
 
@@ -202,6 +268,10 @@ module rs_tag_state
       lookup_started[p] <= update_same || started[lookup_tag[p]];
       lookup_chunk[p]   <= update_same ? update_chunk[p] : chunk[lookup_tag[p]];
     end
+
+    // A receiver updates only a slot that is open on its own port
+    a_update_open : assert property (@(posedge clk) disable iff (rst)
+      update_valid[p] |-> (counting[update_tag[p]] && (owner[update_tag[p]] == 2'(p))));
 
   end
 
