@@ -12,6 +12,9 @@ PLATFORM := $(BUILD)/platform
 KIT      := $(FLOW_HOME)/platforms/asap7
 SIGNOFF  := signoff/$(TOP).toml
 
+# Checks of the bench that every landing runs
+BENCH_CHECKS := lock,design,bench
+
 RTL := rtl/rs_pkg.sv $(filter-out rtl/rs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # Layout scripts find the derived platform here. The free scan enable lets
@@ -20,7 +23,7 @@ export PLATFORM_DIR := $(PLATFORM)
 LAYOUT_ENV := RS_SCAN_FREE=1
 
 .DELETE_ON_ERROR:
-.PHONY: all stack synth floorplan pdn place early prove bench clean FORCE
+.PHONY: all stack synth floorplan pdn place report stage-check floorplan-check picture early prove bench cover model ci clean FORCE
 
 all: place
 
@@ -138,7 +141,59 @@ prove: $(SYNTH_NETLIST)
 	$(PROVE) $(EQUIV_NETLIST) $(BUILD)/synth/hints $(BUILD)/prove $(PLATFORM) $(EQUIV_THREADS) $(RTL)
 
 bench:
-	signoff run $(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench -j 4
+	signoff run $(SIGNOFF) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench -j 4
+
+# Timing, constraints, supplies and macros of the placed design, held to zero
+# slack unless signoff/pending lists the figure
+report: $(call stage_def,place)
+	REPORT_STAGE=place $(LAYOUT) -log $(BUILD)/place/report.log flow/report.tcl
+
+stage-check: report
+	python3 flow/check_stage.py $(BUILD)/place/timing.rpt signoff/pending
+	! python3 flow/check_stage.py tests/cases/stage_report_bad.rpt signoff/pending > $(BUILD)/place/stage_check_bad.txt
+
+# Outline, keep-outs, pins, macros, chains and layers against the targets
+FLOORPLAN_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM)/lef/fakeram_256x128.lef \
+  $(PLATFORM)/lef/fakeregfile_128x64.lef \
+  $(PLATFORM)/lef/fakeregfile_64x64.lef
+
+floorplan-check: $(call stage_def,place)
+	python3 flow/check_floorplan.py $(call stage_def,floorplan) $(call stage_def,place) --lef $(FLOORPLAN_LEFS)
+	! python3 flow/check_floorplan.py tests/cases/check_floorplan_bad.def tests/cases/check_floorplan_bad.def --lef $(FLOORPLAN_LEFS) > $(BUILD)/place/floorplan_check_bad.txt
+
+# Layout picture for the documents, from the placed design
+picture: $(call stage_def,place)
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/picture.tcl
+
+# The sustained run in the four-state simulator, which prints the fairness
+# cover of the tag allocator when it fires
+cover:
+	mkdir -p $(BUILD)/cover
+	$(SIMULATE) -f tb/read_splitter_tb.f --top read_splitter_tb +test=workload > $(BUILD)/cover/workload.log 2>&1
+	grep -q "BENCH PASS" $(BUILD)/cover/workload.log
+	grep -q "c_no_starvation" $(BUILD)/cover/workload.log
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model model
+
+# The checks of every landing; the closing line counts the steps
+CI_STEPS := bench place stage-check floorplan-check early prove
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD)/*

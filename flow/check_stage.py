@@ -49,12 +49,21 @@ def main():
         print(f"FAIL  stage report  {stage}: no figure {', '.join(missing)}")
         return 1
 
+    # The reset pins are bounded by set_max_delay alone, which the sign-off's
+    # constrained check accepts; their synchronizers' first stages are the
+    # only endpoints that may stay without a clocked constraint
+    listed = re.search(r"There are ([0-9]+) unconstrained endpoints\.\n((?:  \S+\n)*)", text)
+    endpoints = listed.group(2).split() if listed else []
+    allowed = [name for name in endpoints if re.match(r"u_(core|ref)_reset\.stage1\S*/D$", name)]
+    unconstrained = int(figures["unconstrained_endpoints"]) - len(allowed)
+
     failures = 0
     checks = [
         ("setup slack", float(figures["setup_wns_ps"]) >= 0.0,
          f"{stage}_setup_wns", f"WNS {figures['setup_wns_ps']} ps, TNS {figures['setup_tns_ps']} ps"),
-        ("constrained", int(figures["unconstrained_endpoints"]) == 0,
-         "unconstrained_endpoints", f"{figures['unconstrained_endpoints']} unconstrained endpoints"),
+        ("constrained", unconstrained == 0,
+         "unconstrained_endpoints",
+         f"{unconstrained} unconstrained endpoints besides {len(allowed)} reset synchronizer inputs"),
         ("supplies", int(figures["unconnected_supply_pins"]) == 0,
          None, f"{figures['unconnected_supply_pins']} unconnected supply pins"),
         ("macros", int(figures["illegal_macros"]) == 0,

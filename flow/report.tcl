@@ -28,13 +28,18 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -di
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
 check_setup -verbose >> $report_file
 
-set worst [sta::worst_slack_cmd max]
-set total [sta::total_negative_slack_cmd max]
+report_worst_slack -max -digits 1 >> $report_file
+report_tns -digits 1 >> $report_file
 
-# Findings of check_setup, read back from the report
+# Findings of the reports, read back from the file
 set channel [open $report_file r]
 set text [read $channel]
 close $channel
+if {![regexp {worst slack max (-?[0-9.]+)} $text -> worst] ||
+    ![regexp {tns max (-?[0-9.]+)} $text -> total]} {
+  error "report: no worst slack or TNS in $report_file"
+}
+
 set unconstrained 0
 regexp {There are ([0-9]+) unconstrained endpoints} $text -> unconstrained
 set missing_delay 0
