@@ -136,12 +136,30 @@ and runs ahead lane by lane to reach 64 bytes a cycle.
 -----------------
 
 A payload byte is written into its bank within 9 cycles of the beat that
-carries it. The count covers the input register, the header stage, the tag
-context read, the wait for the next beat of a host word that straddles two
-beats, the rotation register, the crossbar register in the centre, the bank
-register and the write. The stage-by-stage count of the RTL is given in the
-receiver's section of the run records, and an assertion in the receiver
-checks it in every simulation.
+carries it. The stages are listed below, counted from the cycle in which the
+beat is on ``pcieN_cpl_data`` (cycle 0).
+
+.. table:: Completion write stages
+
+   ===== ============================ ==============================================
+   Cycle Stage                        Work
+   ===== ============================ ==============================================
+   0     port                         beat on the port, taken at the end of the cycle
+   1     input register               header fields, tag context and slot state read
+   2     header stage                 context and slot state arrive, acceptance and
+                                      checks, rotation of the beat's lower bytes
+   3     next beat                    the next beat completes a straddling word
+   4     word out                     rotated word on the write bus
+   5     crossbar register            lane selection, in the centre
+   6     bank register                at the macro pins; the SRAM writes at the end
+   ===== ============================ ==============================================
+
+A byte is therefore in its SRAM at most 6 cycles after its beat, or 5 when
+its word does not straddle two beats, which leaves 3 cycles of the 9-cycle
+bound unused. The assertion ``a_write_bound`` in the receiver checks the
+bound for every accepted beat in every simulation, and the interface
+assertions ``a_beats_consecutive`` and ``a_completion_starts`` check the
+consecutive-beat rule on which it rests.
 
 6. Tags and ordering
 ====================
