@@ -33,26 +33,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.714, "target_ns": 0.714},
-    {"port": "ref_clk",  "period_ns": 10,    "target_ns": 10}
+    {
+      "port": "core_clk",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    },
+    {
+      "port": "ref_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ref_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ref_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "read_splitter_tb",
-    "files": ["tb/rs_bench_pkg.sv", "tb/rs_host_port.sv", "tb/read_splitter_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/rs_bench_pkg.sv",
+      "tb/rs_host_port.sv",
+      "tb/read_splitter_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
-    "seconds": null,
-    "plusargs": []
+    "seconds": 31,
+    "plusargs": [
+      "+test=workload",
+      "+test=small_reads",
+      "+test=alignment",
+      "+test=alignment +seed=2",
+      "+test=errors +ref_period_ns=1",
+      "+test=errors +ref_period_ns=1 +seed=2",
+      "+test=timeout +ref_period_ns=1",
+      "+test=timeout +ref_period_ns=1 +seed=2",
+      "+test=backpressure",
+      "+test=config",
+      "+test=reset +ref_period_ns=0.25"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": null,
-  "macros": ["fakeram_256x128", "fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_egress_bytes_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_egress_bytes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -94,11 +94,14 @@ The block must be reset with both resets at power-up.
 2.3 Behaviour in reset
 ----------------------
 
-The logic behind a port is in reset from the third ``core_clk`` edge after
-``core_rst_n`` falls until the third edge after it rises. While it is in
-reset, ``desc_ready``, ``status_valid``, ``egress_valid``,
-``pcieN_req_valid``, ``pcieN_cpl_credit`` and ``pcieN_cpl_active`` are low,
-so no port accepts or offers a transfer. A completion beat that arrives
+The reset takes effect at the third ``core_clk`` edge after ``core_rst_n``
+falls and ends at the third edge after it rises. The port outputs are
+registered, so ``desc_ready``, ``status_valid``, ``egress_valid``,
+``pcieN_req_valid``, ``pcieN_cpl_credit`` and ``pcieN_cpl_active`` are low in
+every cycle from the one that starts at the fourth edge after the fall up to
+the one that starts at the third edge after the rise, and no port accepts or
+offers a transfer then. A transfer taken at the fourth edge after the fall is
+lost with the rest of the block's state. A completion beat that arrives
 while ``pcieN_cpl_active`` is low is ignored.
 
 The resets act as follows.
@@ -276,7 +279,11 @@ Done records and replies share the stream. A reply is queued when its
 packet takes effect, and done records when reads finish, so the order of a
 reply against the done records of earlier reads is free. Back-pressure on
 the status stream stops the release of further reads once one done record
-waits, and stops the intake once one reply waits.
+waits. Status words leave through an output stage of two words, and a reply
+that finds the stage full waits in the intake. While it waits, the intake
+still takes read descriptors, but it holds the next configuration or unknown
+packet, and every packet behind it. The descriptor stream's input stage of two
+words then fills, and ``desc_ready`` falls.
 
 5. Egress stream
 ================

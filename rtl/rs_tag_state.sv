@@ -221,10 +221,12 @@ module rs_tag_state
       end
     end
 
-    // The cause and quarantine of an ended slot hold until it is freed
+    // The cause and quarantine of an ended slot hold until it is freed:
+    // nothing but an issue may load its row. Written on the loads rather than
+    // on the gated registers, which a cycle simulator samples after their
+    // own clock edge.
     a_end_stable : assert property (@(posedge clk) disable iff (rst)
-      (row_ended && !free_hit && !issue_hit)
-      |=> (row_ended && $stable(row_cause) && $stable(row_quarantine)));
+      row_ended |-> !(update_hit || timeout_hit));
 
     assign counting[t]       = row_counting;
     assign owner[t]          = row_owner;
