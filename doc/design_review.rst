@@ -40,7 +40,7 @@ reading while writing the specification.
      - Beats of a completion arrive in consecutive cycles (interface rule);
        the count includes the next-beat wait and the crossbar register.
      - write-bound and consecutive-beat assertions in ``rs_receiver``;
-       bench runs ``workload`` and ``odd``
+       bench runs ``workload`` and ``alignment``
    * - R3
      - A 3-bit generation wraps after 8 grants, so a late completion after a
        timeout or a core reset lands in a new read's slot.
@@ -55,7 +55,7 @@ reading while writing the specification.
      - serious
      - Remaining byte count per tag, checked against Byte Count and lower
        address; mismatch and bad status end the slot with an error.
-     - bench runs ``odd`` and ``errors``
+     - bench runs ``alignment`` and ``errors``
    * - R5
      - A core reset alone loses or doubles the completion credits.
      - serious
@@ -74,7 +74,7 @@ reading while writing the specification.
        port 0.
      - serious
      - One port pointer carried across reads.
-     - bench run ``small``
+     - bench run ``small_reads``
    * - R8
      - The sizing rule could select 8 banks, below the needed rate.
      - serious
@@ -114,7 +114,7 @@ reading while writing the specification.
      - serious
      - 3-DW format when address[63:32] is zero; the host model rejects the
        wrong format.
-     - header assertion in the bench, run ``odd``
+     - header assertion in the bench, run ``alignment``
    * - S4
      - A port disabled while its queue holds requests strands them, and
        in-order release blocks.

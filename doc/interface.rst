@@ -309,9 +309,10 @@ data, and the done record gives the cause.
 Each read is cut into requests of at most ``64 << REQ_SIZE`` bytes that end
 on multiples of that size, so no request crosses a 512-byte (or 4 KB) host
 boundary. The requests of a read are assigned to the enabled ports in turn,
-from one port pointer that carries on from read to read. The pointer starts
-at port 0 after reset, and moves to the next enabled port after each
-request.
+from one port pointer that carries on from read to read. Each request goes to
+the first enabled port at or after the pointer, and the pointer then moves to
+the port after that one (port 3 is followed by port 0). The pointer starts at
+port 0 after reset and is kept through changes of the port enables.
 
 Each port keeps its own queue. Port enables only steer the cutting of later
 reads. A request already queued for a port is still granted a tag and issued
@@ -430,8 +431,8 @@ error, mismatch or timeout ends a poisoned slot but leaves its cause
                                                      BAD_STATUS
    2     Fmt has data, Length is 1 to 128, the       MALFORMED    ends at once
          beats match Length, and a completion
-         that leaves bytes remaining ends on a
-         64-byte boundary
+         whose Byte Count exceeds the bytes it
+         carries ends on a 64-byte boundary
    3     Byte Count equals the remaining count, and  MISMATCH     ends at once
          lower address equals the next byte's
          address [6:0]
