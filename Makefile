@@ -140,7 +140,7 @@ EQUIV_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).v $(BUILD)/place/$
 prove: $(SYNTH_NETLIST)
 	$(PROVE) $(EQUIV_NETLIST) $(BUILD)/synth/hints $(BUILD)/prove $(PLATFORM) $(EQUIV_THREADS) $(RTL)
 
-bench:
+bench: $(PLATFORM)/STACK_MANIFEST.txt
 	signoff run $(SIGNOFF) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench -j 4
 
 # Timing, constraints, supplies and macros of the placed design, held to zero
@@ -172,7 +172,7 @@ picture: $(call stage_def,place)
 # cover of the tag allocator when it fires
 cover:
 	mkdir -p $(BUILD)/cover
-	$(SIMULATE) -f tb/read_splitter_tb.f --top read_splitter_tb +test=workload > $(BUILD)/cover/workload.log 2>&1
+	$(SIMULATE) -f tb/read_splitter_tb.f --top read_splitter_tb +test=workload +period_ns=0.714 > $(BUILD)/cover/workload.log 2>&1
 	grep -q "BENCH PASS" $(BUILD)/cover/workload.log
 	grep -q "c_no_starvation" $(BUILD)/cover/workload.log
 
@@ -181,7 +181,7 @@ model:
 	$(MAKE) -C model model
 
 # The checks of every landing; the closing line counts the steps
-CI_STEPS := bench place stage-check floorplan-check early prove
+CI_STEPS := bench cover place stage-check floorplan-check early prove
 
 ci:
 	@passed=0; failed=0; \

@@ -67,7 +67,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 31,
+    "seconds": 36,
     "plusargs": [
       "+test=workload",
       "+test=small_reads",
@@ -79,7 +79,8 @@
       "+test=timeout +ref_period_ns=1 +seed=2",
       "+test=backpressure",
       "+test=config",
-      "+test=reset +ref_period_ns=0.25"
+      "+test=reset +ref_period_ns=0.25",
+      "+test=holdoff +ref_period_ns=0.1"
     ]
   },
   "spec": "doc/interface.rst",

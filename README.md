@@ -21,7 +21,7 @@ the clock tree; later stages are not built yet.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock | core_clk 0.714 ns | setup WNS +26.2 ps at SS after placement, ideal clocks | 3 |
-| Egress throughput | 45 bytes/cycle | BENCH_FIGURE | bench |
+| Egress throughput | 45 bytes/cycle | 50.17 bytes/cycle, sustained run | bench, a9c7e6f |
 | Cells | about 80,000 (ceiling 160,000) | 92,892 after synthesis | 3 |
 | SLVT share | 28% at most | 7.7% of placed cells | 3 |
 | Outline | 3:2 at 58% | 330.6 x 220.3 um, 58.02% | 3 |
@@ -43,9 +43,13 @@ Closed:
   synthesis, floorplan, power grid, scan stitching and placement, with placed
   timing met at 0.714 ns.
 - Equivalence of the placed, scan-stitched netlist with the RTL.
+- The testbench: 11 runs pass in the sign-off command's bench check
+  (Verilator) and in the four-state simulator, and the allocator's
+  no-starvation cover fires in the sustained run.
 
 Open:
-- BENCH_STATUS
+- Mutants and coverage of the bench are not yet run in CI (see the pending
+  list).
 - Clock tree, routing, GDS, the above-M7 check, IR drop and the full
   sign-off run. Each open check is listed in [signoff/pending](signoff/pending).
 - RTL freeze is not declared.
