@@ -13,7 +13,7 @@ KIT      := $(FLOW_HOME)/platforms/asap7
 SIGNOFF  := signoff/$(TOP).toml
 
 # Checks of the bench that every landing runs
-BENCH_CHECKS := lock,design,bench
+BENCH_CHECKS := lock,design,bench,mutants
 
 RTL := rtl/rs_pkg.sv $(filter-out rtl/rs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 

@@ -348,6 +348,30 @@ outstanding by the bench, so that one index is reused.
                               cut faster than they complete.                           tag.
    ========================== ======================================================== =====================================================
 
+The cases run in the bench as listed below. Where a case names an internal
+signal, the bench checks its effect at the ports (egress data and error flag,
+done cause and ``DROP_COUNT``).
+
+.. table:: Bench runs of the cases
+
+   ========================== ====================== ==========================================
+   Case                       Bench run              Checked at the ports
+   ========================== ====================== ==========================================
+   late_after_malformed       errors                 cause, drop count, data of the reused index
+   poisoned_then_timeout      timeout                cause ``POISONED``, drop count, reuse
+   holdoff_after_reset        holdoff                first grant after 512 ticks, drop count
+   request_stalled            timeout                no timeout while the header waits
+   back_to_back_same_tag      errors                 cause ``OK`` and data
+   timeout_at_table_read      timeout                every cycle offset; cause, drop count
+   ended_with_last_write      errors                 data of the released beat
+   beat_count_and_byte_count  errors                 cause ``MALFORMED``
+   holdoff_edge               reset                  drop count and data of the new read
+   tags_fewer_than_held       backpressure           no grant ahead of the oldest held request
+   ========================== ====================== ==========================================
+
+The late completion of poisoned_then_timeout is sent inside the host bound,
+because a correct block cannot reuse the index twice within it.
+
 7. Limits of the models
 =======================
 

@@ -43,13 +43,15 @@ Closed:
   synthesis, floorplan, power grid, scan stitching and placement, with placed
   timing met at 0.714 ns.
 - Equivalence of the placed, scan-stitched netlist with the RTL.
-- The testbench: 11 runs pass in the sign-off command's bench check
-  (Verilator) and in the four-state simulator, and the allocator's
-  no-starvation cover fires in the sustained run.
+- The testbench: 12 runs pass in the sign-off command's bench check
+  (Verilator), the allocator's no-starvation cover fires in the sustained
+  run in the four-state simulator, and each counterexample of the protocol
+  models is a directed case.
 
 Open:
-- Mutants and coverage of the bench are not yet run in CI (see the pending
-  list).
+- Mutants: 25 of 30 drawn over all modules are caught, one short of the
+  bar; the five survivors are listed in signoff/pending and need better
+  tests. Coverage is taken from RTL freeze on.
 - Clock tree, routing, GDS, the above-M7 check, IR drop and the full
   sign-off run. Each open check is listed in [signoff/pending](signoff/pending).
 - RTL freeze is not declared.
@@ -61,7 +63,8 @@ The test command of every landing is:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks, the flow at full
+It runs the sign-off command's lock, design, bench and mutant checks, the
+sustained run in the four-state simulator with its cover, the flow at full
 size through placement, a stage check (slack, unconstrained endpoints,
 supplies and macros), the floorplan check, the early sign-off on the placed
 DEF and the equivalence proof of the placed netlist. `make model` runs the
