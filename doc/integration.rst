@@ -13,8 +13,9 @@ needs to place, connect, time and test it.
 1. Views
 ========
 
-``make handoff`` builds the views below from a clean checkout. Each is
-derived from the final routed database of the block.
+The views below are derived from the final routed database of the block.
+The routed stages are not built yet, so none of them is delivered yet; the
+README says what is open.
 
 .. table:: Hand-off views
 
@@ -44,8 +45,9 @@ on the west edge and scan outputs on the east edge.
 ====================
 
 ``core_clk`` must arrive at the pin with the insertion delay of the PCIe
-controllers and the buffer fabric. Inside the block it has at most 380 ps of
-insertion delay and 60 ps of skew. ``ref_clk`` is asynchronous to
+controllers and the buffer fabric. Inside the block the tree is specified at
+no more than 380 ps of insertion delay and 60 ps of skew; it is not built
+yet. ``ref_clk`` is asynchronous to
 ``core_clk``, and the only crossing is the tick synchronizer inside the
 block.
 
