@@ -46,12 +46,15 @@ Closed:
 - The testbench: 12 runs pass in the sign-off command's bench check
   (Verilator), the allocator's no-starvation cover fires in the sustained
   run in the four-state simulator, and each counterexample of the protocol
-  models is a directed case.
+  models is a directed case. The mutant check passes: 29 of 30 mutants drawn
+  over all modules and 19 of 20 in control logic are caught (commit 770d3c4).
 
 Open:
-- Mutants: 25 of 30 drawn over all modules are caught, one short of the
-  bar; the five survivors are listed in signoff/pending and need better
-  tests. Coverage is taken from RTL freeze on.
+- Coverage is taken from RTL freeze on.
+- Two mutants survive although both draws pass their bars: an inverted clock
+  on the tag register of one release-queue entry, which cannot be seen at the
+  ports, and a stuck term of the receiver's word-slot select on port 0, which
+  no test reaches yet.
 - Clock tree, routing, GDS, the above-M7 check, IR drop and the full
   sign-off run. Each open check is listed in [signoff/pending](signoff/pending).
 - RTL freeze is not declared.
