@@ -44,8 +44,8 @@ Closed:
   timing met at 0.714 ns.
 - Equivalence of the placed, scan-stitched netlist with the RTL.
 - The testbench: 12 runs pass in the sign-off command's bench check
-  (Verilator), the allocator's no-starvation cover fires in the sustained
-  run in the four-state simulator, and each counterexample of the protocol
+  (Verilator) and in the four-state simulator (commit 2eda510), the
+  allocator's no-starvation cover fires in the sustained run, and each counterexample of the protocol
   models is a directed case. The mutant check passes: 29 of 30 mutants drawn
   over all modules and 19 of 20 in control logic are caught (commit 770d3c4).
 
