@@ -23,7 +23,7 @@ export PLATFORM_DIR := $(PLATFORM)
 LAYOUT_ENV := RS_SCAN_FREE=1
 
 .DELETE_ON_ERROR:
-.PHONY: all stack synth floorplan pdn place report stage-check floorplan-check picture early prove bench cover model ci clean FORCE
+.PHONY: all stack synth floorplan pdn place cts route final gds gds-check report stage-check floorplan-check picture early prove bench cover model ci clean FORCE
 
 all: place
 
@@ -123,6 +123,27 @@ endef
 $(eval $(call layout_stage,floorplan,$(SYNTH_NETLIST)))
 $(eval $(call layout_stage,pdn,$(call stage_def,floorplan)))
 $(eval $(call layout_stage,place,$(call stage_def,pdn)))
+$(eval $(call layout_stage,cts,$(call stage_def,place)))
+$(eval $(call layout_stage,route,$(call stage_def,cts)))
+$(eval $(call layout_stage,final,$(call stage_def,route)))
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+GDS       := $(BUILD)/final/$(TOP).gds
+CELL_GDS  := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+gds: $(GDS)
+
+$(GDS): $(call stage_def,final) flow/stream.py
+	python3 flow/stream.py $< $@ --tech $(PLATFORM)/KLayout/asap7.lyt --lef $(FLOORPLAN_LEFS) --cells $(CELL_GDS)
+
+# Nothing above M7 in the GDS; a GDS with an M8 shape must fail
+gds-check: $(GDS)
+	python3 flow/check_gds_layers.py $(GDS) --kit-tech $(KIT)/KLayout/asap7.lyt
+	python3 tests/cases/make_bad_gds.py $(BUILD)/final/bad_layers.gds
+	! python3 flow/check_gds_layers.py $(BUILD)/final/bad_layers.gds --kit-tech $(KIT)/KLayout/asap7.lyt > $(BUILD)/final/gds_check_bad.txt
 
 # ------------------------------------------------------------------------------
 # Checks

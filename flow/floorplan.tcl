@@ -143,6 +143,69 @@ foreach bank $banks {
 }
 
 # ------------------------------------------------------------------------------
+# Pin edges clear of the vertical tracks
+# ------------------------------------------------------------------------------
+
+# A register file's pins are 24 nm wide M4 stubs on one edge, 48 nm from the
+# ends of its own M4 supply stripes. Where an M3 or M5 track crosses a pin,
+# the router drops a via on it whose enclosure breaks the spacing to those
+# stripes, so each file is moved, by less than a track period, until no
+# vertical track comes within 4 nm of its pins. Direction 1 moves east,
+# -1 west.
+proc pin_edge {master} {
+  set low  1e9
+  set high -1e9
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set low  [expr {min($low, [$box xMin])}]
+        set high [expr {max($high, [$box xMax])}]
+      }
+    }
+  }
+  return [list $low $high]
+}
+
+proc clear_of_tracks {master x orient direction} {
+  set dbu    [$::block getDbUnitsPerMicron]
+  set width  [$master getWidth]
+  set x      [expr {round($x * $dbu)}]
+  set margin [expr {round(0.004 * $dbu)}]
+  lassign [pin_edge $master] low high
+  set tracks {}
+  foreach layer {M3 M5} {
+    set grid [$::block findTrackGrid [$::tech findLayer $layer]]
+    lassign [$grid getGridPatternX 0] origin count step
+    lappend tracks [list $origin $step]
+  }
+  for {set shift 0} {$shift < round(0.3 * $dbu)} {incr shift} {
+    set left [expr {$x + $direction * $shift}]
+    if {$orient eq "MY"} {
+      set pin_low  [expr {$left + $width - $high - $margin}]
+      set pin_high [expr {$left + $width - $low + $margin}]
+    } else {
+      set pin_low  [expr {$left + $low - $margin}]
+      set pin_high [expr {$left + $high + $margin}]
+    }
+    set crossed 0
+    foreach pair $tracks {
+      lassign $pair origin step
+      set next [expr {$origin + int(ceil(double($pin_low - $origin) / $step)) * $step}]
+      if {$next <= $pin_high} {
+        set crossed 1
+      }
+    }
+    if {!$crossed} {
+      return [expr {double($left) / $dbu}]
+    }
+  }
+  error "floorplan: no place clear of the tracks for [$master getName] near [expr {double($x) / $dbu}]"
+}
+
+# ------------------------------------------------------------------------------
 # Tag context and open-read register files
 # ------------------------------------------------------------------------------
 
@@ -167,10 +230,10 @@ foreach regfile [instances_of fakeregfile_128x64] {
   set width [um [[$regfile getMaster] getWidth]]
   lassign $port_span($port) start end
   if {$port < 2} {
-    set x $start
+    set x [clear_of_tracks [$regfile getMaster] $start MY 1]
     set orient MY
   } else {
-    set x [expr {$end - $width}]
+    set x [clear_of_tracks [$regfile getMaster] [expr {$end - $width}] R0 -1]
     set orient R0
   }
   place_macro -macro_name [$regfile getName] -location [list $x $core_lly] -orientation $orient
@@ -183,8 +246,9 @@ set open_height [um [[[lindex $open_files 0] getMaster] getHeight]]
 set open_x     [expr {$core_llx + $column_width + 2 * $halo_x}]
 set open_y     [snap [expr {$core_ury - $open_height}] $m4_pitch]
 foreach regfile $open_files side {0 1} {
-  set x [expr {$open_x + $side * ($open_width + $bank_channel)}]
-  place_macro -macro_name [$regfile getName] -location [list $x $open_y] -orientation [expr {$side ? "R0" : "MY"}]
+  set orient [expr {$side ? "R0" : "MY"}]
+  set x [clear_of_tracks [$regfile getMaster] [expr {$open_x + $side * ($open_width + $bank_channel)}] $orient 1]
+  place_macro -macro_name [$regfile getName] -location [list $x $open_y] -orientation $orient
 }
 dict lappend channels $open_x {*}$open_files
 

@@ -153,6 +153,10 @@ close $bumps
 
 # The same points as sign-off's power sources
 set sources [open [file join [file dirname $pdn_db] power_sources.toml] w]
+puts $sources "# [string repeat - 78]"
+puts $sources "# power_sources.toml    Bump feed points, written by flow/pdn.tcl"
+puts $sources "# [string repeat - 78]"
+puts $sources ""
 puts $sources "\[power\]"
 foreach net_name {VDD VSS} {
   puts $sources "sources.$net_name = \[[join [dict get $points $net_name] {, }]\]"

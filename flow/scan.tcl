@@ -494,3 +494,112 @@ proc scan_enable_tree {buffer_master leaf_fanout fanout} {
     incr level
   }
 }
+
+# ------------------------------------------------------------------------------
+# Chain order by clock leaf, after the clock tree
+# ------------------------------------------------------------------------------
+
+# Flops of one chain that share a leaf clock net are kept next to each other,
+# so that most shift paths see no skew and need no hold buffer. Each chain
+# keeps its flops and ports; its leaf groups follow their mean position in
+# the placed order, which runs from west to east.
+proc scan_reorder {chain_file report_file} {
+  set block [ord::get_db_block]
+  array unset ::scan_clock_cache
+  set channel [open $chain_file r]
+  set chains {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^chain ([0-9]+) (\S+) ([0-9]+)$} $line -> index clock count]} {
+      lappend chains [list $index $clock $count]
+      set members($index) {}
+    } elseif {[regexp {^  (\S+)$} $line -> name]} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "scan reorder: no flop $name"
+      }
+      lappend members($index) $inst
+    }
+  }
+  close $channel
+  if {![llength $chains]} {
+    error "scan reorder: no chain in $chain_file"
+  }
+
+  file mkdir [file dirname $report_file]
+  set report [open $report_file w]
+  set links_before 0
+  set links_after  0
+  foreach chain $chains {
+    lassign $chain index clock count
+    set order $members($index)
+    if {[llength $order] != $count} {
+      error "scan reorder: chain $index lists [llength $order] flops, not $count"
+    }
+
+    # Leaf groups in the order of their mean position
+    array unset group
+    array unset position
+    set leaves {}
+    set previous ""
+    foreach flop $order rank [lsearch -all $order *] {
+      set leaf [[$flop findITerm CLK] getNet]
+      if {$previous ne "" && $leaf ne $previous} {
+        incr links_before
+      }
+      set previous $leaf
+      if {![info exists group($leaf)]} {
+        lappend leaves $leaf
+        set position($leaf) 0
+      }
+      lappend group($leaf) $flop
+      incr position($leaf) $rank
+    }
+    set ranked [lmap leaf $leaves {list $leaf [expr {double($position($leaf)) / [llength $group($leaf)]}]}]
+    set order {}
+    foreach entry [lsort -real -index 1 $ranked] {
+      lappend order {*}$group([lindex $entry 0])
+    }
+    incr links_after [expr {[llength $leaves] - 1}]
+
+    # No chain may end on a synchronizer's first stage
+    set end [expr {[llength $order] - 1}]
+    set i $end
+    while {$i > 0 && [first_stage [lindex $order $i] $clock]} {
+      incr i -1
+    }
+    if {$i != $end} {
+      set tail  [lindex $order $i]
+      set order [lreplace $order $i $i]
+      lappend order $tail
+    }
+
+    # Stitch again, straight from each output to the next scan input
+    set net [scan_port "scan_in\[$index\]"]
+    foreach flop $order {
+      set si [$flop findITerm SI]
+      set old_net [$si getNet]
+      $si disconnect
+      if {$old_net ne "NULL" && $old_net ne $net} {
+        remove_dead_driver $old_net
+      }
+      $si connect $net
+      set net [output_net $flop]
+    }
+    set out_port [$block findBTerm "scan_out\[$index\]"]
+    set old_net  [$out_port getNet]
+    if {$old_net ne $net} {
+      $out_port disconnect
+      if {$old_net ne "NULL"} {
+        remove_dead_driver $old_net
+      }
+      $out_port connect $net
+    }
+
+    puts $report "chain $index $clock [llength $order]"
+    foreach flop $order {
+      puts $report "  [$flop getName]"
+    }
+  }
+  close $report
+  puts "scan reorder: [llength $chains] chains, leaf changes along the chains $links_before before, $links_after after"
+}

@@ -51,6 +51,10 @@ foreach macro $macro_cells {
 set floorplan_db  $build_dir/floorplan/$design.odb
 set pdn_db        $build_dir/pdn/$design.odb
 set place_db      $build_dir/place/$design.odb
+set tree_db       $build_dir/cts/tree.odb
+set cts_db        $build_dir/cts/$design.odb
+set route_db      $build_dir/route/$design.odb
+set final_db      $build_dir/final/$design.odb
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -78,6 +82,22 @@ set signal_layers      M2-M7
 set clock_layers       M4-M7
 set place_density      0.60
 
+# Clock tree: skew bound for the builder, buffers, and the layer whose
+# resistance the clock wires are estimated with
+set clock_max_skew     40
+set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer  BUFx16f_ASAP7_75t_SL
+set clock_wire_layer   M5
+set memory_clock_buffer BUFx8_ASAP7_75t_SL
+set hold_margin        3
+set filler_cells       {}
+foreach vt $vt_flavours {
+  foreach filler {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
+    lappend filler_cells ${filler}_ASAP7_75t_$vt
+  }
+}
+set hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # ------------------------------------------------------------------------------
 # Libraries
 # ------------------------------------------------------------------------------
@@ -90,6 +110,27 @@ proc read_libraries {with_liberty} {
   if {$with_liberty} {
     foreach lib $::liberty_files {
       read_liberty $lib
+    }
+  }
+}
+
+# Slow and fast corners for the stages from the clock tree on: setup is
+# repaired at SS and hold at FF. The memories have one view, read at both.
+set corner_names {SS FF}
+
+proc read_corner_libraries {} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  define_corners {*}$::corner_names
+  foreach corner $::corner_names {
+    foreach lib $::liberty_files {
+      if {[string match *fake* [file tail $lib]]} {
+        read_liberty -corner $corner $lib
+      } else {
+        read_liberty -corner $corner [string map [list _SS_ _${corner}_] $lib]
+      }
     }
   }
 }

@@ -1,0 +1,54 @@
+# ==============================================================================
+# final.tcl    Extraction and timing ECO on the routed layout
+# ==============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_corner_libraries
+read_db  $route_db
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source   $rc_script
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+set rules [file join $platform_dir rcx_patterns.rules]
+extract_parasitics -for_timing -ext_model_file $rules
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ------------------------------------------------------------------------------
+# Timing ECO
+# ------------------------------------------------------------------------------
+
+# Repairs on the extracted layout reroute only the nets that they touch
+unset_dont_use $hold_cells
+repair_routed_timing -setup_margin 0 -hold_margin 0 \
+  -extract_args [list -ext_model_file $rules]
+set_dont_use $hold_cells
+
+# ------------------------------------------------------------------------------
+# Checks and views
+# ------------------------------------------------------------------------------
+
+# The views are written before the last extraction, which may drop the
+# router's patches
+file mkdir [file dirname $final_db]
+check_placement -verbose
+check_antennas
+detailed_route -check_only -output_drc [file rootname $final_db].drc.rpt
+set faults [check_wiring]
+puts "final: $faults wiring faults"
+
+global_connect
+write_stage $final_db
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} [file rootname $final_db].v
+
+extract_parasitics -exact -ext_model_file $rules
+write_spef [file rootname $final_db].spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
