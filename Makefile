@@ -23,7 +23,7 @@ export PLATFORM_DIR := $(PLATFORM)
 LAYOUT_ENV := RS_SCAN_FREE=1
 
 .DELETE_ON_ERROR:
-.PHONY: all stack synth floorplan pdn place cts route final gds gds-check report stage-check floorplan-check picture early prove bench cover model ci clean FORCE
+.PHONY: all stack synth floorplan pdn place cts route final gds gds-check vt-check clock-check power-sources signoff report stage-check floorplan-check picture early prove bench cover model ci clean FORCE
 
 all: place
 
@@ -184,6 +184,34 @@ FLOORPLAN_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 floorplan-check: $(call stage_def,place)
 	python3 flow/check_floorplan.py $(call stage_def,floorplan) $(call stage_def,place) --lef $(FLOORPLAN_LEFS)
 	! python3 flow/check_floorplan.py tests/cases/check_floorplan_bad.def tests/cases/check_floorplan_bad.def --lef $(FLOORPLAN_LEFS) > $(BUILD)/place/floorplan_check_bad.txt
+	grep -q "^FAIL  pin sides .* 2 on a wrong side, 0 unplaced, 1 with no side" $(BUILD)/place/floorplan_check_bad.txt
+
+# SLVT share of the logic cells in the final layout; a small DEF over the
+# share must fail
+vt-check: $(call stage_def,final)
+	! python3 flow/check_vt.py tests/cases/check_vt_bad.def $(FLOORPLAN_LEFS) > $(BUILD)/final/vt_check_bad.txt
+	grep -q "^FAIL  SLVT share  30.0% of 10 cells" $(BUILD)/final/vt_check_bad.txt
+	python3 flow/check_vt.py $(call stage_def,final) $(FLOORPLAN_LEFS)
+
+# Insertion delay, skew and clock-path slew of core_clk at every corner and
+# mode of the routed layout; a tightened run must fail on all three
+FINAL_NETLIST := $(BUILD)/final/$(TOP).v
+FINAL_SPEF    := $(BUILD)/final/$(TOP).spef
+CLOCK_JOBS    := 3
+
+clock-check: $(call stage_def,final)
+	! python3 flow/check_clocks.py --netlist $(FINAL_NETLIST) --spef $(FINAL_SPEF) --corners SS --sdc constraints/func.sdc \
+	  --extra-sdc tests/cases/check_clocks_tight.sdc --insertion-limit 200 --skew-limit 20 \
+	  --out $(BUILD)/final/clocks_bad > $(BUILD)/final/clock_check_bad.txt
+	grep -q "^      insertion " $(BUILD)/final/clock_check_bad.txt
+	grep -q "^      skew " $(BUILD)/final/clock_check_bad.txt
+	grep -q "over the 5.0 ps clock-path slew limit" $(BUILD)/final/clock_check_bad.txt
+	python3 flow/check_clocks.py --netlist $(FINAL_NETLIST) --spef $(FINAL_SPEF) --jobs $(CLOCK_JOBS) --out $(BUILD)/final/clocks
+
+# Sign-off reads the bump feed points from a committed copy of what the grid
+# stage writes, which must be the same
+power-sources: $(call stage_def,pdn)
+	cmp $(BUILD)/pdn/power_sources.toml signoff/power_sources.toml
 
 # Layout picture for the documents, from the placed design
 picture: $(call stage_def,place)

@@ -278,7 +278,7 @@ def check_floorplan(design, masters, settings, report):
     utilization = 100 * (cell_area + macro_area) / (width * height)
     setting = float(settings.get("core_utilization", "nan"))
     report.item("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_BAND and setting == UTILIZATION,
-                "%.2f%% of %.1f x %.1f um (setting %s, target %.0f +- %.0f)"
+                "%.2f%% of %.1f x %.1f um by cells and macros, taps and endcaps left out (setting %s, target %.0f +- %.0f)"
                 % (utilization, width, height, settings.get("core_utilization"), UTILIZATION, UTILIZATION_BAND))
     aspect = width / height
     setting = float(settings.get("core_aspect", "nan"))
@@ -333,25 +333,27 @@ def check_pins(design, report):
         return [name for name in design["pins"] if re.match(pattern, name)]
 
     wanted = {r"pcie\d_": {"bottom"}, r"(core|ref)_(clk|rst_n)$": {"bottom"},
-              r"(desc|egress|status)_": {"top"}, r"scan_": {"left", "right"}}
+              r"(desc|egress|status)_": {"top"}, r"scan_(en$|in\[)": {"left"}, r"scan_out\[": {"right"}}
     wrong = [name for pattern, sides in wanted.items() for name in group(pattern) if side[name] not in sides]
     unplaced = [name for name in design["pins"] if side[name] == "unplaced"]
-    report.item("pin sides", not wrong and not unplaced,
-                "%d pins, %d on a wrong side, %d unplaced%s" % (len(side), len(wrong), len(unplaced),
-                                                                ": " + " ".join(wrong[:4]) if wrong else ""))
+    ruleless = sorted(name for name in design["pins"] if not any(re.match(pattern, name) for pattern in wanted))
+    report.item("pin sides", not wrong and not unplaced and not ruleless,
+                "%d pins, %d on a wrong side, %d unplaced, %d with no side%s"
+                % (len(side), len(wrong), len(unplaced), len(ruleless),
+                   ": " + " ".join((wrong + ruleless)[:4]) if wrong or ruleless else ""))
 
     def span(names):
-        xs = [design["pins"][n]["place"][0] for n in names if design["pins"][n]["place"]]
+        xs = [design["pins"][n]["place"][0] for n in names if n in design["pins"] and design["pins"][n]["place"]]
         return (min(xs), max(xs)) if xs else (0.0, 0.0)
 
     ports = [span(group(r"pcie%d_" % p)) for p in range(4)]
-    clock = span(["core_clk"])
+    clocks = span(["core_clk", "ref_clk"])
     in_order = all(ports[p][1] < ports[p + 1][0] for p in range(3))
-    clock_between = ports[1][1] < clock[0] and clock[1] < ports[2][0]
+    clock_between = ports[1][1] < clocks[0] and clocks[1] < ports[2][0]
     egress = span(group(r"egress_"))
     centre = (x1 + x2) / 2
     report.item("port order", in_order and clock_between and egress[0] < centre < egress[1],
-                "pcie0..3 west to east: %s, core_clk between 1 and 2: %s, egress %.0f-%.0f about %.0f"
+                "pcie0..3 west to east: %s, core_clk and ref_clk between 1 and 2: %s, egress %.0f-%.0f about %.0f"
                 % ("yes" if in_order else "no", "yes" if clock_between else "no", egress[0], egress[1], centre))
 
 

@@ -2,7 +2,7 @@
 # read_splitter.toml    Sign-off configuration of the read splitter
 # ------------------------------------------------------------------------------
 
-include = "signoff/read_splitter.limits.toml"
+include = ["signoff/read_splitter.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 patience = 2                        # flat 80,000 cells with 22 macros
 

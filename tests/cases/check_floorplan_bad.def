@@ -18,7 +18,7 @@ COMPONENTS 4 ;
     - second_q SDFHx1_ASAP7_75t_L + PLACED ( 60000 2160 ) N ;
     - plain_q DFFHQNx1_ASAP7_75t_L + PLACED ( 70000 2160 ) N ;
 END COMPONENTS
-PINS 8 ;
+PINS 10 ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL
       + LAYER M5 ( -12 0 ) ( 12 48 ) + PLACED ( 60000 0 ) N ;
     - ref_clk + NET ref_clk + DIRECTION INPUT + USE SIGNAL
@@ -35,6 +35,10 @@ PINS 8 ;
       + LAYER M6 ( 0 -16 ) ( 64 16 ) + PLACED ( 0 50000 ) E ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
       + LAYER M6 ( 0 -16 ) ( 64 16 ) + PLACED ( 120000 50000 ) W ;
+    - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
+      + LAYER M6 ( 0 -16 ) ( 64 16 ) + PLACED ( 0 70000 ) E ;
+    - debug_probe + NET debug_probe + DIRECTION OUTPUT + USE SIGNAL
+      + LAYER M6 ( 0 -16 ) ( 64 16 ) + PLACED ( 120000 70000 ) W ;
 END PINS
 BLOCKAGES 1 ;
     - PLACEMENT + PARTIAL 50.0 RECT ( 36720 20000 ) ( 46000 100000 ) ;
