@@ -7,7 +7,7 @@
 # ------------------------------------------------------------------------------
 
 SYNTH_THREADS  := 4
-LAYOUT_THREADS := 4
+LAYOUT_THREADS := 8
 SIM_THREADS    := 2
 EQUIV_THREADS  := 4
 
@@ -26,6 +26,9 @@ LAYOUT_VERSION = laypnr --version
 # Simulation: FILES.f and the top
 SIMULATE       = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 SIM_VERSION    = poppy --version
+
+# Gate-level runs of the project's own checks, one run a thread, repeatable
+SIMULATE_GATES = poppy sim --threads 1 --build-threads 2 --repeat -nospecify
 
 # Equivalence of the last netlist with the RTL:
 # NETLIST HINTS_DIR RUN_DIR PLATFORM_DIR THREADS RTL_FILES..
