@@ -83,10 +83,10 @@ module rs_release
   typedef struct packed {
     logic [511:0] data;
     logic [63:0]  keep;
-    logic         last;
     logic [15:0]  id;
-    logic         error;
     logic [3:0]   cause;
+    logic         last;
+    logic         error;
   } beat_t;
 
   // ==========================================================================
@@ -452,8 +452,10 @@ module rs_release
 
   beat_t egress_beat;
 
+  // The flags last and error, the low bits of a beat, are cleared in reset
   rs_skid #(
-    .WIDTH ($bits(beat_t))
+    .WIDTH       ($bits(beat_t)),
+    .RESET_WIDTH (2)
   ) u_egress (
     .clk       (clk),
     .rst       (rst),

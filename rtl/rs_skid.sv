@@ -3,7 +3,8 @@
 // ============================================================================
 
 module rs_skid #(
-  parameter int WIDTH = 8
+  parameter int WIDTH       = 8,
+  parameter int RESET_WIDTH = 0
 )(
   input  logic             clk,
   input  logic             rst,
@@ -14,6 +15,8 @@ module rs_skid #(
   input  logic             out_ready,
   output logic [WIDTH-1:0] out_data
 );
+
+  localparam logic [WIDTH-1:0] RESET_MASK = (WIDTH'(1) << RESET_WIDTH) - WIDTH'(1);
 
   logic             skid_valid;
   logic [WIDTH-1:0] skid_data;
@@ -35,8 +38,11 @@ module rs_skid #(
     end
   end
 
+  // Reset clears the low RESET_WIDTH bits of the output, which carry flags
   always_ff @(posedge clk) begin
-    if (out_ready || !out_valid) begin
+    if (rst && RESET_WIDTH > 0) begin
+      out_data <= out_data & ~RESET_MASK;
+    end else if (out_ready || !out_valid) begin
       if (skid_valid) begin
         out_data <= skid_data;
       end else if (in_valid) begin
