@@ -135,7 +135,14 @@ set_false_path -hold -from [get_ports {core_rst_n ref_rst_n}]
 # phase relation, so the path is bounded to one core_clk period and has no
 # hold check.
 set_max_delay 714 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks core_clk]
+if {![info exists ::env(RS_SCAN_FREE)]} {
+  set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks core_clk]
+}
+
+# The layout flow keeps this hold check. Both clocks have an edge at time
+# zero, so it is the check of shift mode, where the tester runs both clocks
+# from one source and the core_clk tree is 270 ps longer than the ref_clk
+# tree; hold repair then pads the toggle's path.
 
 # The free scan enable of the layout flow also reaches the ref_clk registers,
 # whose edges never line up with core_clk. Those paths are bounded the same way.

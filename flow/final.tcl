@@ -23,6 +23,12 @@ report_worst_slack -min -digits 1
 # Timing ECO
 # ------------------------------------------------------------------------------
 
+# The routed tree is evened out first, since routing and the hold buffers
+# spread its skew well beyond what the builder left
+repair_clock_tree -max_skew $clock_max_skew \
+  -extract_args [list -ext_model_file $rules]
+report_clock_skew
+
 # Repairs on the extracted layout reroute only the nets that they touch
 unset_dont_use $hold_cells
 repair_routed_timing -setup_margin 0 -hold_margin 0 \

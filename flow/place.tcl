@@ -40,6 +40,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+# Every port gets a buffer of its own, which keeps the outside load and
+# slew off the logic behind it
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 

@@ -84,7 +84,7 @@ set place_density      0.60
 
 # Clock tree: skew bound for the builder, buffers, and the layer whose
 # resistance the clock wires are estimated with
-set clock_max_skew     40
+set clock_max_skew     [setting CLOCK_MAX_SKEW 25]
 set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer  BUFx16f_ASAP7_75t_SL
 set clock_wire_layer   M5
