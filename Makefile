@@ -23,7 +23,7 @@ export PLATFORM_DIR := $(PLATFORM)
 LAYOUT_ENV := RS_SCAN_FREE=1
 
 .DELETE_ON_ERROR:
-.PHONY: all stack synth floorplan pdn place cts route final gds gds-check vt-check clock-check power-sources signoff report stage-check floorplan-check picture early prove bench cover model ci clean FORCE
+.PHONY: all stack synth floorplan pdn place cts route final gds gds-check vt-check clock-check scan-shift reset-check power-sources signoff report stage-check floorplan-check picture early prove bench cover model ci clean FORCE
 
 all: place
 
@@ -207,6 +207,22 @@ clock-check: $(call stage_def,final)
 	grep -q "^      skew " $(BUILD)/final/clock_check_bad.txt
 	grep -q "over the 5.0 ps clock-path slew limit" $(BUILD)/final/clock_check_bad.txt
 	python3 flow/check_clocks.py --netlist $(FINAL_NETLIST) --spef $(FINAL_SPEF) --jobs $(CLOCK_JOBS) --out $(BUILD)/final/clocks
+
+# Shift through every scan chain of the final netlist, and a four-state run
+# of the RTL and the netlist in which no one-bit output may be unknown after
+# reset. Each check also runs faulty copies that it must catch.
+CHECK_CHAINS := $(BUILD)/cts/$(TOP).scan
+SIM_MODELS   := tb/cells/ICGx1_ASAP7_75t_L.v $(sort $(wildcard tb/macros/*.v))
+
+scan-shift: $(call stage_def,final)
+	python3 tests/scan/scan_shift.py --simulate "$(SIMULATE_GATES)" --netlist $(FINAL_NETLIST) \
+	  --chains $(CHECK_CHAINS) --package rtl/rs_pkg.sv --kit-models $(KIT)/verilog/stdcell \
+	  --models $(SIM_MODELS) --work $(BUILD)/scan
+
+reset-check: $(call stage_def,final)
+	python3 tests/reset/reset_check.py --simulate "$(SIMULATE)" --simulate-gates "$(SIMULATE_GATES)" \
+	  --interface doc/interface.rst --rtl $(RTL) --netlist $(FINAL_NETLIST) \
+	  --kit-models $(KIT)/verilog/stdcell --models $(SIM_MODELS) --work $(BUILD)/reset
 
 # Sign-off reads the bump feed points from a committed copy of what the grid
 # stage writes, which must be the same
