@@ -95,12 +95,14 @@ The block must be reset with both resets at power-up.
 ----------------------
 
 The reset takes effect at the third ``core_clk`` edge after ``core_rst_n``
-falls and ends at the third edge after it rises. The port outputs are
-registered, so ``desc_ready``, ``status_valid``, ``egress_valid``,
+falls and ends at the third edge after it rises. The port outputs come
+from registers (``desc_ready`` from the AND of two), so ``desc_ready``,
+``status_valid``, ``egress_valid``, ``egress_last``, ``egress_error``,
 ``pcieN_req_valid``, ``pcieN_cpl_credit`` and ``pcieN_cpl_active`` are low in
 every cycle from the one that starts at the fourth edge after the fall up to
 the one that starts at the third edge after the rise, and no port accepts or
-offers a transfer then. A transfer taken at the fourth edge after the fall is
+offers a transfer then. The data, keep and ID outputs are undefined until
+their stream's first transfer. A transfer taken at the fourth edge after the fall is
 lost with the rest of the block's state. A completion beat that arrives
 while ``pcieN_cpl_active`` is low is ignored.
 

@@ -101,7 +101,7 @@ module reset_tb;
     pcie3_req_valid, pcie3_cpl_credit, pcie3_cpl_active
   };
 
-  localparam logic [CONTROLS-1:0] LOW_IN_RESET = 17'b1_1100_111_111_111_111;
+  localparam logic [CONTROLS-1:0] LOW_IN_RESET = 17'b1_1111_111_111_111_111;
 
   string names [CONTROLS] = '{
     "desc_ready",
