@@ -22,6 +22,7 @@ SYNTH_VERSION  = gatesyn --version
 # Place and route: one Tcl script of OpenROAD commands a stage
 LAYOUT         = laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 LAYOUT_VERSION = laypnr --version
+LAYOUT_HOOKS   = tools/layout_hooks.tcl
 
 # Simulation: FILES.f and the top
 SIMULATE       = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
