@@ -20,7 +20,8 @@ RTL := rtl/rs_pkg.sv $(filter-out rtl/rs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 # Layout scripts find the derived platform here. The free scan enable lets
 # the flow time and repair the shift paths in functional mode.
 export PLATFORM_DIR := $(PLATFORM)
-LAYOUT_ENV := RS_SCAN_FREE=1
+export BUILD_DIR    := $(BUILD)
+LAYOUT_ENV := RS_SCAN_FREE=1 LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 .DELETE_ON_ERROR:
 .PHONY: all stack synth floorplan pdn place cts route final gds gds-check vt-check clock-check scan-shift reset-check power-sources signoff report stage-check floorplan-check picture early prove bench cover model ci clean FORCE
@@ -101,9 +102,10 @@ $(SYNTH_NETLIST): $(BUILD)/stamps/synth
 
 # Each stage reads the database of the stage before it and writes its own
 # database and DEF as build/STAGE/read_splitter.odb and .def. Every stage
-# depends on all layout scripts, since they share their settings.
-FLOW_SCRIPTS := $(wildcard flow/*.tcl)
-STAGE_INPUTS := $(FLOW_SCRIPTS) constraints/func.sdc $(STACK_FILES)
+# depends on all stage scripts, since they share their settings; the report
+# and picture scripts change no stage.
+FLOW_SCRIPTS := $(addprefix flow/,settings.tcl scan.tcl floorplan.tcl pdn.tcl place.tcl cts.tcl route.tcl final.tcl)
+STAGE_INPUTS := $(FLOW_SCRIPTS) $(LAYOUT_HOOKS) constraints/func.sdc $(STACK_FILES)
 
 stage_db  = $(BUILD)/$(1)/$(TOP).odb
 stage_def = $(BUILD)/$(1)/$(TOP).def
@@ -229,8 +231,8 @@ reset-check: $(call stage_def,final)
 power-sources: $(call stage_def,pdn)
 	cmp $(BUILD)/pdn/power_sources.toml signoff/power_sources.toml
 
-# Layout picture for the documents, from the placed design
-picture: $(call stage_def,place)
+# Layout picture for the documents, from the final layout
+picture: $(call stage_def,final)
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/picture.tcl
 
 # The sustained run in the four-state simulator, which prints the fairness
@@ -245,8 +247,24 @@ cover:
 model:
 	$(MAKE) -C model model
 
-# The checks of every landing; the closing line counts the steps
-CI_STEPS := bench cover place stage-check floorplan-check early prove
+# The whole sign-off from a clean checkout: the flow to GDS, the project's
+# own checks and the sign-off command. An open item on the pending list
+# leaves the command's exit at 0.
+OWN_CHECKS := gds-check vt-check floorplan-check power-sources clock-check scan-shift reset-check
+
+signoff: gds
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "signoff: $$check FAILED"; }; \
+	done; \
+	signoff run $(SIGNOFF) --out $(BUILD)/signoff/full -j 3 || { failed=$$((failed + 1)); echo "signoff: command FAILED"; }; \
+	echo "signoff: $$failed steps failed"; \
+	test $$failed -eq 0
+
+# The checks of every landing, with the flow through detailed routing; the
+# closing line counts the steps
+CI_STEPS := bench cover place stage-check floorplan-check early route final gds gds-check vt-check \
+  power-sources reset-check scan-shift clock-check prove
 
 ci:
 	@passed=0; failed=0; \

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source_hooks
 
 read_corner_libraries
 read_db  $place_db
@@ -143,9 +144,7 @@ puts "cts: [llength $memory_pins] memory clock pins taken off the clock"
 # Trees
 # ------------------------------------------------------------------------------
 
-clock_tree_synthesis -max_skew $clock_max_skew \
-  -buf_list $clock_buffers \
-  -root_buf $clock_root_buffer
+hook_clock_trees $clock_max_skew $clock_buffers $clock_root_buffer
 
 hang_memory_clocks $memory_pins $memory_clock_buffer
 detailed_placement

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source_hooks
 
 read_corner_libraries
 read_db  $route_db
@@ -15,7 +16,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 set rules [file join $platform_dir rcx_patterns.rules]
-extract_parasitics -for_timing -ext_model_file $rules
+hook_extract $rules 0
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -25,14 +26,12 @@ report_worst_slack -min -digits 1
 
 # The routed tree is evened out first, since routing and the hold buffers
 # spread its skew well beyond what the builder left
-repair_clock_tree -max_skew $clock_max_skew \
-  -extract_args [list -ext_model_file $rules]
+hook_routed_clock_repair $clock_max_skew $rules
 report_clock_skew
 
 # Repairs on the extracted layout reroute only the nets that they touch
 unset_dont_use $hold_cells
-repair_routed_timing -setup_margin 0 -hold_margin 0 \
-  -extract_args [list -ext_model_file $rules]
+hook_routed_timing_repair $rules
 set_dont_use $hold_cells
 
 # ------------------------------------------------------------------------------
@@ -44,15 +43,14 @@ set_dont_use $hold_cells
 file mkdir [file dirname $final_db]
 check_placement -verbose
 check_antennas
-detailed_route -check_only -output_drc [file rootname $final_db].drc.rpt
-set faults [check_wiring]
+set faults [hook_route_faults [file rootname $final_db].drc.rpt]
 puts "final: $faults wiring faults"
 
 global_connect
 write_stage $final_db
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} [file rootname $final_db].v
 
-extract_parasitics -exact -ext_model_file $rules
+hook_extract $rules 1
 write_spef [file rootname $final_db].spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -573,8 +573,13 @@ proc scan_reorder {chain_file report_file} {
       lappend order $tail
     }
 
-    # Stitch again, straight from each output to the next scan input
-    set net [scan_port "scan_in\[$index\]"]
+    # Stitch again, straight from each output to the next scan input. The
+    # chain starts on the net that fed its old first flop and ends on the
+    # input of the scan_out port's buffer, so the port buffers stay.
+    set net [[[lindex $members($index) 0] findITerm SI] getNet]
+    if {$net eq "NULL"} {
+      set net [scan_port "scan_in\[$index\]"]
+    }
     foreach flop $order {
       set si [$flop findITerm SI]
       set old_net [$si getNet]
@@ -586,11 +591,18 @@ proc scan_reorder {chain_file report_file} {
       set net [output_net $flop]
     }
     set out_port [$block findBTerm "scan_out\[$index\]"]
-    set old_net  [$out_port getNet]
-    if {$old_net ne $net} {
+    set port_net [$out_port getNet]
+    set driver   [expr {$port_net eq "NULL" ? "" : [net_driver $port_net]}]
+    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set buffer_input [[$driver getInst] findITerm A]
+      if {[$buffer_input getNet] ne $net} {
+        $buffer_input disconnect
+        $buffer_input connect $net
+      }
+    } elseif {$port_net ne $net} {
       $out_port disconnect
-      if {$old_net ne "NULL"} {
-        remove_dead_driver $old_net
+      if {$port_net ne "NULL"} {
+        remove_dead_driver $port_net
       }
       $out_port connect $net
     }

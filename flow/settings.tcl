@@ -135,6 +135,16 @@ proc read_corner_libraries {} {
   }
 }
 
+# Steps that need the router's own commands come from a file of procedures
+# that the build names in LAYOUT_HOOKS
+proc source_hooks {} {
+  set hooks_file [setting LAYOUT_HOOKS ""]
+  if {$hooks_file eq "" || ![file exists $hooks_file]} {
+    error "LAYOUT_HOOKS names no file of router steps"
+  }
+  uplevel #0 [list source $hooks_file]
+}
+
 proc write_stage {db_file} {
   file mkdir [file dirname $db_file]
   write_db  $db_file

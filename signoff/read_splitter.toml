@@ -86,6 +86,17 @@ modes  = ["shift"]
 reason = "while shifting, the reset synchronizers are scan flops that take their scan input, and the tester holds both resets high"
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+# Bits 123 to 121 are reserved in both descriptor kinds (interface 3.1 and
+# 3.2); the other reserved bits share their positions with fields of a kind.
+[[allow]]
+what   = "unread_input"
+names  = ["desc_data[121]", "desc_data[122]", "desc_data[123]"]
+reason = "reserved in every descriptor kind and ignored, as the interface states"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
