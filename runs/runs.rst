@@ -21,7 +21,21 @@ for the clock tree and routing. Each run has a short record in this folder.
          without setup repair
    3     RTL of 9f606ef, scripts of   placement  +26.2    0.0        n/a    n/a       n/a   43,644
          d4dc605
+   4     first tree, memories on a    clock tree +3.7     0.0        -7.4   n/a       n/a   46,122
+         tree of their own
+   5     memories on the register     detailed   +49.1    0.0        +0.9   0         882   not read
+         tree                         routing
+   6     register files clear of the  final      +53.6    0.0        +2.2   0         0     not read
+         tracks, chains by leaf
+   7     RTL of 0ad3e8c, scripts of   final      +27.6    0.0        +5.6   0         0     44,715
+         b8d9a9b
    ===== ============================ ========== ======== ========== ====== ========= ===== ============
 
-Area is the cell and macro area: from synthesis for run 1, and as placed for
-runs 2 and 3. "est" marks the synthesis tool's estimate of the layout.
+Area is the cell and macro area: from synthesis for run 1, as placed for
+runs 2 and 3, after the tree for run 4, and routed (logic cells and macros,
+without taps and fillers) for run 7. "est" marks the synthesis tool's
+estimate of the layout. From run 4 on, setup slack is the flow's at SS and
+hold slack its worst over SS and FF, with propagated clocks; runs 5 to 7
+give the figures after routing. DRC is the router's marker count. Runs 4 to
+7 are described in `003_clock_tree_and_route.rst`, with the sign-off of run
+7.

@@ -79,12 +79,6 @@ from   = ["core_rst_n", "ref_rst_n"]
 modes  = ["func"]
 reason = "each reset pin is sampled by a two-flop synchronizer on its own clock and then distributed as a synchronous reset"
 
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "ref_rst_n"]
-modes  = ["shift"]
-reason = "while shifting, the reset synchronizers are scan flops that take their scan input, and the tester holds both resets high"
-
 # ------------------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------------------
