@@ -101,7 +101,7 @@ if {[info exists ::env(CLOCK_CHECK_DEF)] && $::env(CLOCK_CHECK_DEF) ne ""} {
   }
 }
 
-# The sign-off helper in the SDC measures port budgets on the built tree
+# The sign-off procedures in the SDC measure port budgets on the built tree
 set ::clock_tree_built 1
 foreach sdc $sdc_files {
   read_sdc $sdc
