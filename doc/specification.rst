@@ -217,7 +217,9 @@ and counted.
 
 ``core_clk`` drives a balanced tree with at most 380 ps of insertion delay
 and 60 ps of skew, to match the PCIe controllers and the buffer fabric. The
-SRAM clock pins hang on the register tree, not on a tree of their own. Clock
+SRAM clock pins hang on the register tree, not on a tree of their own: each
+has a buffer beside it, fed from the input of the nearest leaf buffer on an
+ungated branch, so that it is clocked with the registers around it. Clock
 gates are the kit's ICG cells behind ``rs_clock_gate``, with the test enable
 on ``scan_en``.
 
@@ -226,8 +228,10 @@ synchronous reset, because the kit has no scan flop with an asynchronous
 reset. Reset lengths and the behaviour of each reset are given in the
 interface specification, section 2.
 
-The block has full scan. In scan shift mode both clocks run at 200 MHz with
-``scan_en`` high, and no chain holds more than 800 flops.
+The block has full scan. In scan shift mode both clocks run at 200 MHz from
+one source with ``scan_en`` high, and no chain holds more than 800 flops.
+Chains are stitched by location after placement and ordered by leaf of the
+clock tree once it is built, so that most shift paths see no skew.
 
 9. Timing budgets
 =================
@@ -259,9 +263,9 @@ and SLVT is limited to 28% of the cells.
 =============
 
 The core is a 3:2 rectangle at 58% utilization. The macros take
-24,063 um2 (16 x 1,404.5, 4 x 280.9 and 2 x 234.1) and the plan's 13,000 um2
-of cells bring the total to about 37,000 um2, so the core is about
-310 x 207 um. Its size is fixed from the measured area at RTL freeze.
+24,063 um2 (16 x 1,404.5, 4 x 280.9 and 2 x 234.1). At RTL freeze the cells
+take 18,195 um2, with every flop counted at the size of its scan twin, so the
+core is 330.6 x 220.3 um (72,835 um2) and the die 334.9 x 224.6 um.
 
 .. table:: Floorplan regions
 
@@ -283,7 +287,9 @@ of cells bring the total to about 37,000 um2, so the core is about
    ============================ ==================================================
 
 The 256x128 macros stay upright, because their M4 pins cannot be reached on a
-rotated, horizontal edge. The columns sit flush with the core's west and east
+rotated, horizontal edge. Each register file stands where no M3 or M5 track
+crosses its 24 nm pins, since a via dropped on such a pin breaks the spacing
+to the file's own supply stripes. The columns sit flush with the core's west and east
 edges so that no short rows are left. The PCIe ports lie on the south edge in
 the order 0, 1, 2, 3 from west to east, and the egress, descriptor and status
 ports on the north edge, with the egress in the centre.
