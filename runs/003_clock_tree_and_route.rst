@@ -158,13 +158,14 @@ state of each check when this record was written.
    ============================= =================================================================
    passed                        lock, design, size, structure, equiv, lvs, coverage, placement,
                                  grid, antenna, macros, parasitics, corners, slack, electrical,
-                                 power, routing, gatesim, bench
+                                 power, routing, gatesim, bench, clocks, sdc, constrained,
+                                 exceptions
    passed in a run of their own  rtl (the whole run lost it to an out-of-memory kill while a CI
                                  trial ran beside it), crossings (after a shift-mode entry that
                                  matched nothing was removed)
    failed                        ir: 6.93% on VDD, 7.65% on VSS, against 3%
-   not finished                  drc (81 of 157 windows), clocks, sdc, constrained, exceptions,
-                                 goals, mutants; record needs a run with --record
+   not finished                  drc (132 of 157 windows), goals, mutants; record needs a run
+                                 with --record
    ============================= =================================================================
 
 The worst slack of the whole run is +34.8 ps for setup (func, SS) and +4.4 ps

@@ -70,11 +70,10 @@ Open:
   and the north and south edge rows, 20 to 40 um from the nearest bump row.
   Away from the register files the worst is 3.29% and 4.53%. The grid needs
   a larger M6 and M7 share and bump rows nearer the edges.
-- The whole sign-off run of run 7 had not finished its DRC windows (81 of
+- The whole sign-off run of run 7 had not finished its DRC windows (132 of
   157 done, with markers of the V4 to V6 enclosure and cell-level classes
-  not yet compared with a stock block's), its timing audit (clocks, sdc,
-  constrained, exceptions) or its goals when these figures were taken. The
-  early run on the placed layout passed sdc, constrained and exceptions.
+  not yet compared with a stock block's), its mutants or its goals when
+  these figures were taken.
 - runs/signoff.csv is not recorded, so the record check is open.
 - `make signoff` was not run as one command: its steps (the clean build to
   GDS, the own checks and the whole run) were run one by one on the same
@@ -92,8 +91,9 @@ Open:
 
 Passed in the whole run of run 7: lock, design, size, structure, equiv,
 lvs, coverage, placement, grid, antenna, macros, parasitics, corners, slack
-(36 items, every mode and corner), electrical, power, routing, gatesim and
-bench; rtl and crossings passed in a run of their own (see
+(36 items, every mode and corner), electrical, power, routing, gatesim,
+bench, clocks (port registers near the mean arrival, clock-pin slew), sdc,
+constrained and exceptions; rtl and crossings passed in a run of their own (see
 [runs/signoff_run7.txt](runs/signoff_run7.txt)).
 
 
