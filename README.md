@@ -70,20 +70,16 @@ Open:
   and the north and south edge rows, 20 to 40 um from the nearest bump row.
   Away from the register files the worst is 3.29% and 4.53%. The grid needs
   a larger M6 and M7 share and bump rows nearer the edges.
-- The whole sign-off run of run 7 had not finished its DRC windows (132 of
-  157 done, with markers of the V4 to V6 enclosure and cell-level classes
-  not yet compared with a stock block's), its mutants or its goals when
-  these figures were taken.
 - runs/signoff.csv is not recorded, so the record check is open.
 - `make signoff` was not run as one command: its steps (the clean build to
   GDS, the own checks and the whole run) were run one by one on the same
   build.
-- Three mutants survive although both draws pass their bars (29 of 30 and
-  18 of 20 caught, in the CI trial of commit b8d9a9b, whose proofs of the
-  survivors were stopped): an inverted clock on the tag register of one
-  release-queue entry, which cannot be seen at the ports; the clear value of
-  port 1's `held_load` inverted; and a stuck term of the receiver's
-  word-slot select on port 0. Each needs a better test.
+- Two mutants survive although both draws pass their bars (whole run of
+  run 7): an inverted clock on the tag register of one release-queue entry,
+  which cannot be seen at the ports, and a stuck term of the receiver's
+  word-slot select on port 0. Each needs a better test. A third, the clear
+  value of port 1's `held_load` inverted, was set aside by the command's
+  rule without proof.
 - `desc_ready` is the AND of two registers, not one register as the other
   port outputs.
 - The block is not signed off. Each open item is a row of
@@ -93,7 +89,9 @@ Passed in the whole run of run 7: lock, design, size, structure, equiv,
 lvs, coverage, placement, grid, antenna, macros, parasitics, corners, slack
 (36 items, every mode and corner), electrical, power, routing, gatesim,
 bench, clocks (port registers near the mean arrival, clock-pin slew), sdc,
-constrained and exceptions; rtl and crossings passed in a run of their own (see
+constrained, exceptions, drc (157 of the die's 782 windows; the markers lie
+in 12 rules that stock blocks break too), mutants and goals; rtl and
+crossings passed in a run of their own (see
 [runs/signoff_run7.txt](runs/signoff_run7.txt)).
 
 
