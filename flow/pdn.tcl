@@ -27,14 +27,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ------------------------------------------------------------------------------
 
-# M6 and M7 carry the bump current across the block. Their straps start near
-# 20% of the tracks; the IR drop result at SS sets the final share.
+# M6 and M7 carry the bump current across the block. Their straps started at
+# 20% of the tracks (0.544 um a net every 5.44 um); at that share the static
+# drop at SS was 6.9% on VDD and 7.7% on VSS (run 7), most of it in spreading
+# along the top straps from each bump. 1.088 um straps at the same pitch give
+# 40% of the tracks and leave 3.26 um channels between the pairs.
 set rail_width       0.018
 set m5_width         0.12
 set m5_spacing       0.072
 set m5_pitch         5.4
 set m5_offset        0.3
-set top_width        0.544
+set top_width        1.088
 set top_pitch        5.44
 set top_offset       1.36
 
@@ -55,10 +58,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 # Macros
 # ------------------------------------------------------------------------------
 
-# Macro supply pins are M4 stripes across the whole macro; the M5 straps of the
-# core grid pass over them and drop vias.
+# Macro supply pins are M4 stripes across the whole macro. A register file
+# draws up to 8.7 mW at SS on an 8.36 um width, which the 5.4 um core straps
+# cross only once or twice a net: the macro grid has its own M5 straps at a
+# fifth of that pitch, joined to the M4 pins below and the M6 straps above.
+set macro_m5_pitch   1.08
 define_pdn_grid -name macros -macro -cells $macro_cells -halo $macro_halo -voltage_domains CORE
+add_pdn_stripe  -grid macros -layer M5 -width $m5_width -spacing $m5_spacing -pitch $macro_m5_pitch -offset $m5_offset -snap_to_grid
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
@@ -67,6 +75,7 @@ pdngen
 # ------------------------------------------------------------------------------
 
 set core [$block getCoreArea]
+set m7_straps {}
 puts "layer   straps   width um   track pitch um   tracks   share"
 foreach layer_name {M6 M7} {
   set layer   [$tech findLayer $layer_name]
@@ -86,6 +95,9 @@ foreach layer_name {M6 M7} {
         }
         if {$width == [ord::microns_to_dbu $top_width]} {
           dict set centres $centre $net_name
+          if {$layer_name eq "M7"} {
+            lappend m7_straps [list $net_name [um $centre] [um [$sbox yMin]] [um [$sbox yMax]]]
+          }
         }
       }
     }
@@ -111,39 +123,52 @@ foreach layer_name {M6 M7} {
 # Bump feed points
 # ------------------------------------------------------------------------------
 
-# VDD and VSS bumps on a staggered 40 um array, VSS offset by half a pitch in x
-# and y. Each bump lands on the M7 straps of its net under its 16 um pad.
+# VDD and VSS bumps on a staggered 40 um array, VSS offset by half a pitch in
+# x and y. The 20 um lattice that both nets share is centred on the core, so
+# that opposite edges lie equally far from the outer bumps. A bump feeds each
+# M7 strap of its net that lies wholly under its 16 um pad, over the strap's
+# length under the pad: the sources are points spread evenly along it.
 set bump_pitch 40.0
 set bump_pad   16.0
+set feed_step  2.0
 set core_llx   [um [$core xMin]]
 set core_lly   [um [$core yMin]]
 set core_urx   [um [$core xMax]]
 set core_ury   [um [$core yMax]]
-set centre_x   [expr {($core_llx + $core_urx) / 2}]
-set centre_y   [expr {($core_lly + $core_ury) / 2}]
 set half       [expr {$bump_pitch / 2}]
+set columns    [expr {int(floor(($core_urx - $core_llx - $bump_pad) / $half)) + 1}]
+set rows       [expr {int(floor(($core_ury - $core_lly - $bump_pad) / $half)) + 1}]
+set first_x    [expr {($core_llx + $core_urx - ($columns - 1) * $half) / 2}]
+set first_y    [expr {($core_lly + $core_ury - ($rows - 1) * $half) / 2}]
+set reach      [expr {($bump_pad - $top_width) / 2}]
 
 file mkdir [file dirname $pdn_db]
 set bumps [open [file join [file dirname $pdn_db] bumps.txt] w]
-puts $bumps "# net layer x_um y_um: bump feed points on the M7 straps"
+puts $bumps "# net x_um y_um: bump centres; each feeds the M7 straps of its net under its pad"
 set points {VDD {} VSS {}}
 set bump_count {VDD 0 VSS 0}
-foreach net_name {VDD VSS} shift [list [expr {-$half / 2}] [expr {$half / 2}]] {
-  set first_x [expr {$centre_x + $shift - $bump_pitch * floor(($centre_x - $core_llx) / $bump_pitch)}]
-  set first_y [expr {$centre_y + $shift - $bump_pitch * floor(($centre_y - $core_lly) / $bump_pitch)}]
-  for {set y $first_y} {$y <= $core_ury - $bump_pad / 2} {set y [expr {$y + $bump_pitch}]} {
-    if {$y < $core_lly + $bump_pad / 2} {
-      continue
-    }
-    for {set x $first_x} {$x <= $core_urx - $bump_pad / 2} {set x [expr {$x + $bump_pitch}]} {
-      if {$x < $core_llx + $bump_pad / 2} {
-        continue
-      }
+foreach net_name {VDD VSS} parity {0 1} {
+  for {set row $parity} {$row < $rows} {incr row 2} {
+    set y [expr {$first_y + $row * $half}]
+    for {set column $parity} {$column < $columns} {incr column 2} {
+      set x [expr {$first_x + $column * $half}]
       dict incr bump_count $net_name
-      dict for {centre strap_net} $strap_centres(M7) {
-        if {$strap_net eq $net_name && abs([um $centre] - $x) <= $bump_pad / 2} {
-          puts $bumps [format "%s M7 %.3f %.3f" $net_name [um $centre] $y]
-          dict lappend points $net_name [format {["M7", %.3f, %.3f]} [um $centre] $y]
+      puts $bumps [format "%s %.3f %.3f" $net_name $x $y]
+      foreach strap $m7_straps {
+        lassign $strap strap_net centre low high
+        if {$strap_net ne $net_name || abs($centre - $x) > $reach} {
+          continue
+        }
+        # Points under the pad, each a strap width clear of the strap's ends
+        set low  [expr {max($y - $reach, $low + $top_width / 2)}]
+        set high [expr {min($y + $reach, $high - $top_width / 2)}]
+        if {$high <= $low} {
+          continue
+        }
+        set feeds [expr {int(ceil(($high - $low) / $feed_step)) + 1}]
+        for {set feed 0} {$feed < $feeds} {incr feed} {
+          set feed_y [expr {$low + $feed * ($high - $low) / ($feeds - 1)}]
+          dict lappend points $net_name [format {["M7", %.3f, %.3f]} $centre $feed_y]
         }
       }
     }
@@ -159,12 +184,16 @@ puts $sources "# [string repeat - 78]"
 puts $sources ""
 puts $sources "\[power\]"
 foreach net_name {VDD VSS} {
-  puts $sources "sources.$net_name = \[[join [dict get $points $net_name] {, }]\]"
+  puts $sources "sources.$net_name = \["
+  foreach point [dict get $points $net_name] {
+    puts $sources "  $point,"
+  }
+  puts $sources "\]"
 }
 close $sources
 
 foreach net_name {VDD VSS} {
-  puts [format "bumps %s: %3d, feed points %4d" $net_name [dict get $bump_count $net_name] \
+  puts [format "bumps %s: %3d, feed points %5d" $net_name [dict get $bump_count $net_name] \
           [llength [dict get $points $net_name]]]
 }
 
