@@ -250,6 +250,10 @@ model:
 # The whole sign-off from a clean checkout: the flow to GDS, the project's
 # own checks and the sign-off command. An open item on the pending list
 # leaves the command's exit at 0.
+# The whole run takes about 15 GB with three jobs and 20 GB with four.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_JOBS  ?= 3
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := gds-check vt-check floorplan-check power-sources clock-check scan-shift reset-check
 
 signoff: gds
@@ -257,7 +261,7 @@ signoff: gds
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "signoff: $$check FAILED"; }; \
 	done; \
-	signoff run $(SIGNOFF) --out $(BUILD)/signoff/full -j 3 || { failed=$$((failed + 1)); echo "signoff: command FAILED"; }; \
+	signoff run $(SIGNOFF) --out $(BUILD)/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || { failed=$$((failed + 1)); echo "signoff: command FAILED"; }; \
 	echo "signoff: $$failed steps failed"; \
 	test $$failed -eq 0
 
