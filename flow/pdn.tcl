@@ -30,15 +30,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M6 and M7 carry the bump current across the block. Their straps started at
 # 20% of the tracks (0.544 um a net every 5.44 um); at that share the static
 # drop at SS was 6.9% on VDD and 7.7% on VSS (run 7), most of it in spreading
-# along the top straps from each bump. 1.088 um straps at the same pitch give
-# 40% of the tracks and leave 3.26 um channels between the pairs.
+# along the top straps from each bump. Twice as many straps give 40% of the
+# tracks. The deck allows M6 and M7 at most 0.64 um wide (M6.W.2, M7.W.2),
+# so the straps keep their width and halve their pitch.
 set rail_width       0.018
 set m5_width         0.12
 set m5_spacing       0.072
 set m5_pitch         5.4
 set m5_offset        0.3
-set top_width        1.088
-set top_pitch        5.44
+set top_width        0.544
+set top_pitch        2.72
 set top_offset       1.36
 
 define_pdn_grid -name core -voltage_domains CORE
