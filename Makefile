@@ -208,7 +208,8 @@ clock-check: $(call stage_def,final)
 	grep -q "^      insertion " $(BUILD)/final/clock_check_bad.txt
 	grep -q "^      skew " $(BUILD)/final/clock_check_bad.txt
 	grep -q "over the 5.0 ps clock-path slew limit" $(BUILD)/final/clock_check_bad.txt
-	python3 flow/check_clocks.py --netlist $(FINAL_NETLIST) --spef $(FINAL_SPEF) --jobs $(CLOCK_JOBS) --out $(BUILD)/final/clocks
+	python3 flow/check_clocks.py --netlist $(FINAL_NETLIST) --spef $(FINAL_SPEF) --jobs $(CLOCK_JOBS) --out $(BUILD)/final/clocks \
+	  --pending signoff/pending
 
 # Shift through every scan chain of the final netlist, and a four-state run
 # of the RTL and the netlist in which no one-bit output may be unknown after

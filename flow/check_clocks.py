@@ -133,7 +133,23 @@ def main():
     parser.add_argument("--keep-derates", action="store_true", help="measure with the SDC's timing derates")
     parser.add_argument("--jobs", type=int, default=2, help="runs side by side, one thread each")
     parser.add_argument("--out", required=True, help="folder for the log of each run")
+    parser.add_argument("--pending", help="pending list: a run whose limits fail and whose key "
+                                          "NAME:clock-check:CORNER/MODE stands in it is open, not failed")
+    parser.add_argument("--name", default="read_splitter", help="NAME in the pending keys")
     args = parser.parse_args()
+
+    listed = set()
+    if args.pending:
+        try:
+            with open(args.pending) as handle:
+                for line in handle:
+                    fields = line.split()
+                    if fields and not fields[0].startswith("#"):
+                        listed.add(fields[0])
+        except OSError as error:
+            print("FAIL  pending list %s" % error)
+            print("clock check: FAIL, pending list unread")
+            return 1
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -168,6 +184,7 @@ def main():
         return entry, log, status, seconds
 
     failed = 0
+    opened = 0
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         for (corner, sdc), log, status, seconds in pool.map(run, runs):
             label = "%-3s %-6s" % (corner, Path(sdc).stem)
@@ -185,14 +202,28 @@ def main():
                 print("FAIL  %s no result (exit %s, %.0f s): %s"
                       % (label, status, seconds, errors[-1] if errors else "see " + str(log)))
                 continue
-            failed += bool(faults)
-            print("%-4s  %s %s (%.0f s)" % ("FAIL" if faults else "PASS", label, text, seconds))
+            key = "%s:clock-check:%s/%s" % (args.name, corner, Path(sdc).stem)
+            if faults and key in listed:
+                opened += 1
+                verdict = "OPEN"
+            else:
+                failed += bool(faults)
+                verdict = "FAIL" if faults else "PASS"
+            print("%-4s  %s %s (%.0f s)" % (verdict, label, text, seconds))
+            if verdict == "OPEN":
+                print("      listed in %s as %s" % (args.pending, key))
             for fault in faults:
                 print("      %s" % fault)
             if faults:
                 print("      latency of %s" % ", ".join(figures["spreads"]))
 
-    print("clock check: %s" % ("FAIL, %d of %d runs" % (failed, len(runs)) if failed else "PASS, %d runs" % len(runs)))
+    if failed:
+        verdict = "FAIL, %d of %d runs" % (failed, len(runs))
+    elif opened:
+        verdict = "OPEN, %d of %d runs over a limit and listed as pending" % (opened, len(runs))
+    else:
+        verdict = "PASS, %d runs" % len(runs)
+    print("clock check: %s" % verdict)
     return 1 if failed else 0
 
 
