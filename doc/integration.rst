@@ -60,7 +60,11 @@ unless software ends the hold-off (interface specification, section 2.4).
 ========
 
 The grid is fed from VDD and VSS bumps on a staggered 40 um array on M7 over
-the block. The chip's bump array must land on these points. The block's
+the block: 48 VDD and 40 VSS bumps with 16 um pads, VSS offset from VDD by
+20 um in x and y, the lattice centred on the core. The grid stage writes the
+bump centres to ``build/pdn/bumps.txt``, in microns from the die origin. The
+chip's bump array must land on these points, and each pad must join the M7
+straps of its net under it over their whole length under the pad. The block's
 static IR drop budget is its share of the 3% per rail of the specification,
 and the chip team must allow for the drop above the block.
 

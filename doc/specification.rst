@@ -305,3 +305,25 @@ M6 and M7 straps fed by VDD and VSS bumps on a staggered 40 um array. The
 grid's share of the M6 and M7 tracks starts near 20% and is set by the IR
 result, at most 3% drop per rail at SS. Lane buses and clock trunks use the
 rest of M5 to M7.
+
+The grid as built (``flow/pdn.tcl``):
+
+- M1 and M2 rails on every row; M5 straps 0.12 um wide, a VDD and VSS pair
+  every 5.4 um over the rows.
+- Over each macro its own M5 straps, a pair every 1.08 um, joined to the
+  macro's M4 supply pins below and to the M6 straps above. A register file
+  draws up to 8.7 mW at SS on an 8.36 um width, which the 5.4 um straps
+  cross only once or twice a net.
+- M6 and M7 straps 0.544 um wide, a VDD and a VSS strap every 2.72 um on
+  each layer: 38.5% of the tracks of each layer. At a 5.44 um pitch (19.8%)
+  the drop at SS was 6.9% on VDD and 7.7% on VSS. The kit's deck allows M6
+  and M7 at most 0.64 um wide (rules M6.W.2 and M7.W.2), so the share comes
+  from the number of straps, not their width.
+- Bumps on the staggered 40 um array, VSS offset from VDD by 20 um in x and
+  y. The 20 um lattice of both nets is centred on the core: 48 VDD and 40 VSS
+  bumps, the outer ones 10 to 35 um from the core edge. A bump's 16 um pad
+  feeds each M7 strap of its net that lies wholly under it, along the
+  strap's length under the pad. The grid stage writes the bump centres to
+  ``build/pdn/bumps.txt`` and the feed points, at most 2 um apart along each
+  strap, to the sign-off configuration's power sources
+  (``signoff/power_sources.toml``).

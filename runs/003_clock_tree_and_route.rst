@@ -172,9 +172,9 @@ for hold (FF); shift mode has +665.6 ps of setup. The routing check's tiles
 found markers at their edges that did not recur with the other tile size, and
 passed.
 
-The IR drop is highest at the register files. Each draws 7.67 mW, the 6.7 mW
-of its Liberty plus the 1 mW that the limits add, through the two M5 straps
-that cross it. The north and south edge rows lie 20 to 40 um from the nearest
+The IR drop is highest at the register files. Each draws 8.66 mW, the 7.66 mW
+that its Liberty gives at the workload's activity plus the 1 mW that the
+limits add, through the two M5 straps that cross it. The north and south edge rows lie 20 to 40 um from the nearest
 bump row. Without the register files the worst drop is still 3.29% on VDD (a
 bank) and 4.53% on VSS (the south edge), so the next run widens the grid's
 share of M6 and M7 and brings bump rows nearer the edges.

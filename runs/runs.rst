@@ -29,13 +29,18 @@ for the clock tree and routing. Each run has a short record in this folder.
          tracks, chains by leaf
    7     RTL of 0ad3e8c, scripts of   final      +27.6    0.0        +5.6   0         0     44,715
          b8d9a9b
+   8     grid at 40% of M6 and M7,    final      +48.7    0.0        +6.8   0         0     45,037
+         scripts of 9f5b42e
+   9     0.544 um straps at half the  final      +35.2    0.0        +2.7   0         0     44,884
+         pitch, scripts of 28ea5eb
    ===== ============================ ========== ======== ========== ====== ========= ===== ============
 
 Area is the cell and macro area: from synthesis for run 1, as placed for
 runs 2 and 3, after the tree for run 4, and routed (logic cells and macros,
-without taps and fillers) for run 7. "est" marks the synthesis tool's
+without taps and fillers) for runs 7 to 9. "est" marks the synthesis tool's
 estimate of the layout. From run 4 on, setup slack is the flow's at SS and
-hold slack its worst over SS and FF, with propagated clocks; runs 5 to 7
+hold slack its worst over SS and FF, with propagated clocks; runs 5 to 9
 give the figures after routing. DRC is the router's marker count. Runs 4 to
 7 are described in `003_clock_tree_and_route.rst`, with the sign-off of run
-7.
+7, and runs 8 and 9 in `004_power_grid.rst`, with the recorded sign-off of
+run 8.
