@@ -202,6 +202,6 @@ check reads.
    FF     shift  214.8 ps          175.7 ps          39.1 ps
    ====== ====== ================= ================= ===========
 
-The GDS layer check and the SLVT check pass on run 9 (``make gds-check``,
-``make vt-check``). The scan shift, reset and floorplan checks were not run
-on run 9; CI runs them on every landing.
+The GDS layer, SLVT, floorplan, scan shift and reset checks pass on run 9
+(``make gds-check``, ``make vt-check``, ``make floorplan-check``, ``make
+scan-shift``, ``make reset-check``).

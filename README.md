@@ -30,14 +30,14 @@ differ only in the pitch and width of the M6 and M7 straps
 | Cells | about 80,000 (ceiling 160,000) | 92,871 after synthesis; 122,051 with logic after routing, 16,037 of them hold buffers | 9 |
 | SLVT share | 28% at most | 10.3% of logic cells (`make vt-check`) | 9 |
 | Outline | 3:2 at 58% | core 330.6 x 220.3 um (1.500), 58.02% at the floorplan, 61.6% routed | 9 |
-| Scan chains | 800 flops at most | 45 chains, 11 to 724 flops, all shift (`make scan-shift`) | 8 |
+| Scan chains | 800 flops at most | 45 chains, 11 to 724 flops, all shift (`make scan-shift`) | 9 |
 | Insertion delay, skew | 380 ps, 60 ps | **missed**: 320.0 ps, skew 60.1 ps at SS in both modes; TT and FF pass (`make clock-check`) | 9 |
 | Grid share of M6, M7 tracks | recorded | 38.5%, 38.5% | 9 |
 | Nothing above M7 | required | no GDS shape above M7 (`make gds-check`) | 9 |
 | Static IR drop | 3% per rail | 2.46% VDD, 2.70% VSS at SS, sign-off (power and ir alone) | 9 |
 | DRC | no class of error beyond a stock block's | passed on 157 of 782 windows, sign-off (drc alone) | 9 |
 | Router markers, overflow | 0 | 0 markers, 0 overflow | 9 |
-| Outputs after reset | none unknown | 17 one-bit outputs defined in RTL and netlist (`make reset-check`) | 8 |
+| Outputs after reset | none unknown | 17 one-bit outputs defined in RTL and netlist (`make reset-check`) | 9 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.75% of branches | 8 |
 
 ## Status
