@@ -167,13 +167,13 @@ bench: $(PLATFORM)/STACK_MANIFEST.txt
 	signoff run $(SIGNOFF) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench -j 4
 
 # Timing, constraints, supplies and macros of the placed design, held to zero
-# slack unless signoff/pending lists the figure
+# slack unless flow/pending lists the figure
 report: $(call stage_def,place)
 	REPORT_STAGE=place $(LAYOUT) -log $(BUILD)/place/report.log flow/report.tcl
 
 stage-check: report
-	python3 flow/check_stage.py $(BUILD)/place/timing.rpt signoff/pending
-	! python3 flow/check_stage.py tests/cases/stage_report_bad.rpt signoff/pending > $(BUILD)/place/stage_check_bad.txt
+	python3 flow/check_stage.py $(BUILD)/place/timing.rpt flow/pending
+	! python3 flow/check_stage.py tests/cases/stage_report_bad.rpt flow/pending > $(BUILD)/place/stage_check_bad.txt
 
 # Outline, keep-outs, pins, macros, chains and layers against the targets
 FLOORPLAN_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -209,7 +209,7 @@ clock-check: $(call stage_def,final)
 	grep -q "^      skew " $(BUILD)/final/clock_check_bad.txt
 	grep -q "over the 5.0 ps clock-path slew limit" $(BUILD)/final/clock_check_bad.txt
 	python3 flow/check_clocks.py --netlist $(FINAL_NETLIST) --spef $(FINAL_SPEF) --jobs $(CLOCK_JOBS) --out $(BUILD)/final/clocks \
-	  --pending signoff/pending
+	  --pending flow/pending
 
 # Shift through every scan chain of the final netlist, and a four-state run
 # of the RTL and the netlist in which no one-bit output may be unknown after

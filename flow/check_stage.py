@@ -6,7 +6,7 @@
 
 Reads the summary line that flow/report.tcl writes at the end of a stage's
 timing report, and fails on negative setup slack, unconstrained endpoints,
-unconnected supply pins or illegal macros, unless signoff/pending lists the
+unconnected supply pins or illegal macros, unless flow/pending lists the
 figure under the project's own key (STAGE_setup_wns, unconstrained_endpoints).
 """
 

@@ -186,8 +186,9 @@ modes; TT and FF pass. The tree builder leaves core_clk at 15.3 ps of skew,
 detailed routing brings it to 65.5 ps (52.5 ps in run 8), and the routed
 repair keeps one round, at 59.5 ps by the flow's count. A build of the tree
 with its skew bound at 15 ps in place of 25 gave the same tree. The miss is
-listed in ``signoff/pending`` under the project's own keys, which the clock
-check reads.
+listed in ``flow/pending``, the list of the project's own checks, which the
+clock check reads; the command's own list takes only keys that name one of
+its checks.
 
 .. table:: Clock check of run 9
 

@@ -82,8 +82,8 @@ Open:
   signed off only by a whole run of run 9 that ends in SIGNOFF PASS,
   followed by `--record`.
 - core_clk skew is 60.1 ps at SS against 60 in run 9 (both modes; `make
-  clock-check`, listed in [signoff/pending](signoff/pending) under the
-  project's own keys). The tree leaves the builder at 15.3 ps; routing
+  clock-check`, listed in [flow/pending](flow/pending), the list of the
+  project's own checks). The tree leaves the builder at 15.3 ps; routing
   brings it to 65.5 ps and the routed repair back to 59.5 ps by the flow's
   own count. Run 8, with half as many M6 and M7 straps, measured 52.7 ps.
   A setting of the tree builder alone (its skew bound at 15 ps in place of
@@ -102,7 +102,8 @@ Open:
 - `desc_ready` is the AND of two registers, not one register as the other
   port outputs.
 - Each open item that a check fails is a row of
-  [signoff/pending](signoff/pending).
+  [signoff/pending](signoff/pending) (the command's checks) or of
+  [flow/pending](flow/pending) (the project's own checks).
 
 Passed in the whole run of run 8: lock, size, placement, structure, design,
 grid, lvs, equiv, parasitics, electrical, slack (36 items, every mode and
@@ -142,7 +143,7 @@ repeat its checks.
 | `gds-check` | no GDS shape on V7, M8, V8, M9, V9 or Pad | a GDS made at run time with an M8 shape |
 | `vt-check` | SLVT at most 28% of the cells with logic | `tests/cases/check_vt_bad.def` (30%) |
 | `floorplan-check` | 3:2 outline, 58% utilization, pin sides and order, macros, chains, layers | `tests/cases/check_floorplan_bad.def` |
-| `clock-check` | core_clk insertion at most 380 ps and skew at most 60 ps at every corner and mode; clock-path slew where the SDC limits it; a run over a limit is OPEN, not failed, where signoff/pending lists its key `read_splitter:clock-check:CORNER/MODE` | a run with a 5 ps slew limit and tightened bounds |
+| `clock-check` | core_clk insertion at most 380 ps and skew at most 60 ps at every corner and mode; clock-path slew where the SDC limits it; a run over a limit is OPEN, not failed, where flow/pending lists its key `read_splitter:clock-check:CORNER/MODE` | a run with a 5 ps slew limit and tightened bounds |
 | `scan-shift` | every chain shifts with its length and polarity, in chain-file order | a netlist copy with a cut link and swapped flops, a chain file with a flop left out |
 | `reset-check` | no one-bit output unknown after reset, flags low in reset, RTL and netlist | an RTL copy without the credit counters' reset, a netlist copy with an open D pin |
 | `power-sources` | the committed bump feed points equal the grid stage's | - |
