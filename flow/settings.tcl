@@ -88,7 +88,9 @@ set clock_max_skew     [setting CLOCK_MAX_SKEW 25]
 set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer  BUFx16f_ASAP7_75t_SL
 set clock_wire_layer   M5
-set memory_clock_buffer BUFx8_ASAP7_75t_SL
+# A memory clock pin takes about 25 fF: behind a BUFx8 it was 40 ps from the
+# buffer's input at SS, the latest sinks of the tree in run 9
+set memory_clock_buffer BUFx16f_ASAP7_75t_SL
 set hold_margin        3
 set filler_cells       {}
 foreach vt $vt_flavours {
