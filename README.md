@@ -9,36 +9,35 @@ at M7, clocked at 1.4 GHz, with 22 SRAM macros and about 93,000 cells.
 
 ![Routed layout: bank columns west and east, port strip south](doc/images/read_splitter.png)
 
-The picture shows the routed layout of run 9 (signal and clock wiring over the
+The picture shows the routed layout of run 10 (signal and clock wiring over the
 cells and macros, supply grid hidden), made by `make picture`.
 
 ## Targets and results
 
 Figures come from the runs in [runs/](runs/runs.rst). Layout figures are from
-run 9: RTL of commit 0ad3e8c, scripts of commit 28ea5eb. Run 9 has had
-sign-off runs of the slack, drc, power and ir checks alone; the last whole
-`signoff run` is that of run 8 (scripts of commit 9f5b42e), made by
-`make signoff`, recorded in [runs/signoff.csv](runs/signoff.csv) and
-excerpted in [runs/signoff_run8.txt](runs/signoff_run8.txt). Runs 8 and 9
-differ only in the pitch and width of the M6 and M7 straps
-([runs/004_power_grid.rst](runs/004_power_grid.rst)).
+run 10: RTL of commit 0ad3e8c, scripts of commit 487d8fa. Its whole `signoff
+run`, made by `make signoff`, ended in SIGNOFF PASS; it is recorded in
+[runs/signoff.csv](runs/signoff.csv) and excerpted in
+[runs/signoff_run10.txt](runs/signoff_run10.txt). Run 10 differs from run 9
+only in the buffer of each memory clock pin
+([runs/005_memory_clock_pins.rst](runs/005_memory_clock_pins.rst)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | core_clk 0.714 ns | setup +39.8 ps at SS, hold +1.1 ps at FF, both modes, sign-off | 9 |
-| Egress throughput | 45 bytes/cycle | 50.17 bytes/cycle, sustained run | 8, sign-off bench |
-| Cells | about 80,000 (ceiling 160,000) | 92,871 after synthesis; 122,051 with logic after routing, 16,037 of them hold buffers | 9 |
-| SLVT share | 28% at most | 10.3% of logic cells (`make vt-check`) | 9 |
-| Outline | 3:2 at 58% | core 330.6 x 220.3 um (1.500), 58.02% at the floorplan, 61.6% routed | 9 |
-| Scan chains | 800 flops at most | 45 chains, 11 to 724 flops, all shift (`make scan-shift`) | 9 |
-| Insertion delay, skew | 380 ps, 60 ps | **missed**: 320.0 ps, skew 60.1 ps at SS in both modes; TT and FF pass (`make clock-check`) | 9 |
-| Grid share of M6, M7 tracks | recorded | 38.5%, 38.5% | 9 |
-| Nothing above M7 | required | no GDS shape above M7 (`make gds-check`) | 9 |
-| Static IR drop | 3% per rail | 2.46% VDD, 2.70% VSS at SS, sign-off (power and ir alone) | 9 |
-| DRC | no class of error beyond a stock block's | passed on 157 of 782 windows, sign-off (drc alone) | 9 |
-| Router markers, overflow | 0 | 0 markers, 0 overflow | 9 |
-| Outputs after reset | none unknown | 17 one-bit outputs defined in RTL and netlist (`make reset-check`) | 9 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.75% of branches | 8 |
+| Clock | core_clk 0.714 ns | setup +22.3 ps at SS, hold +1.1 ps at FF, both modes, sign-off | 10 |
+| Egress throughput | 45 bytes/cycle | 50.17 bytes/cycle, sustained run | 10, sign-off bench |
+| Cells | about 80,000 (ceiling 160,000) | 92,849 after synthesis (sign-off's count); 121,916 with logic after routing, 15,904 of them hold buffers | 10 |
+| SLVT share | 28% at most | 7.3% of logic cells (`make vt-check`) | 10 |
+| Outline | 3:2 at 58% | core 330.6 x 220.3 um (1.500), 58.02% at the floorplan, 61.5% routed | 10 |
+| Scan chains | 800 flops at most | 45 chains, 11 to 724 flops, all shift (`make scan-shift`) | 10 |
+| Insertion delay, skew | 380 ps, 60 ps | 317.2 ps, skew 55.7 ps at SS in both modes (`make clock-check`) | 10 |
+| Grid share of M6, M7 tracks | recorded | 38.5%, 38.5% | 10 |
+| Nothing above M7 | required | no GDS shape above M7 (`make gds-check`) | 10 |
+| Static IR drop | 3% per rail | 2.47% VDD, 2.70% VSS at SS, sign-off | 10 |
+| DRC | no class of error beyond a stock block's | passed on 157 of 782 windows, sign-off | 10 |
+| Router markers, overflow | 0 | 0 markers, 0 overflow | 10 |
+| Outputs after reset | none unknown | 17 one-bit outputs defined in RTL and netlist (`make reset-check`) | 10 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.75% of branches, sign-off | 10 |
 
 ## Status
 
@@ -58,10 +57,14 @@ Closed:
   stitching, placement, clock trees with the memories on the register tree,
   routing, a timing ECO on extracted parasitics, fillers and the GDS merge
   with the derived layer map.
-- Static IR drop within 3% per rail: 2.31% VDD and 2.55% VSS in run 8's whole
-  run, 2.46% VDD and 2.70% VSS in run 9's run of power and ir.
-- runs/signoff.csv, recorded by run 8's whole run (`make signoff` with
-  `SIGNOFF_FLAGS=--record`, run as one command).
+- The whole sign-off of run 10 in both modes, flat: SIGNOFF PASS, 28 checks
+  passed and six not applicable, recorded in runs/signoff.csv (`make
+  signoff` with `SIGNOFF_FLAGS=--record`, run as one command). The
+  project's own checks passed in the same run.
+- Static IR drop within 3% per rail: 2.47% VDD and 2.70% VSS in run 10.
+- core_clk insertion delay and skew within 380 ps and 60 ps at every corner
+  and mode: 317.2 ps and 55.7 ps at SS in run 10, after the memory clock
+  pins got stronger buffers. Run 9 had missed the skew limit by 0.1 ps.
 - Equivalence of the final netlist with the RTL (`make prove`).
 - The testbench: 12 runs pass in the sign-off command's bench check
   (Verilator) and in the four-state simulator, the allocator's no-starvation
@@ -74,43 +77,36 @@ Closed:
   sources (described under Build and test).
 
 Open:
-- Run 9 has no whole `signoff run` yet. Run 8's whole run passed every
-  check but drc, whose deck allows M6 and M7 at most 0.64 um wide (rules
-  M6.W.2 and M7.W.2) and found 185 markers on its 1.088 um straps. Run 9
-  keeps 0.544 um straps at half the pitch; of its sign-off checks only
-  slack, drc, power and ir have run, and all four passed. The block is
-  signed off only by a whole run of run 9 that ends in SIGNOFF PASS,
-  followed by `--record`.
-- core_clk skew is 60.1 ps at SS against 60 in run 9 (both modes; `make
-  clock-check`, listed in [flow/pending](flow/pending), the list of the
-  project's own checks). The tree leaves the builder at 15.3 ps; routing
-  brings it to 65.5 ps and the routed repair back to 59.5 ps by the flow's
-  own count. Run 8, with half as many M6 and M7 straps, measured 52.7 ps.
-  A setting of the tree builder alone (its skew bound at 15 ps in place of
-  25) gave the same tree.
-- Two mutants survive although both draws pass their bars (whole run of
-  run 8, as of run 7): an inverted clock on the tag gate of one
-  release-queue entry, and a stuck term (`beat_valid && !beat_sop` at 1)
-  of port 0's word-slot select. Each needs a better test or a proof. By
-  reasoning, not proof: the first moves one entry's tag write half a cycle
-  earlier, which shows only if that entry were read in the cycle after its
-  write; the second differs only in cycles with a `sop` beat or with no
-  beat, where the slot's word count is already zero unless a completion has
-  a gap, which the interface forbids (interface specification, section 2.5).
-  A third, the clear value of port 1's `held_load` inverted, was set aside
-  by the command's rule without proof.
+- Two mutants survive, although both draws pass their bars: an inverted
+  clock on the tag gate of entry 93 of the splitter's order queue (mutant
+  18), and the term `beat_valid && !beat_sop` of port 0's word-slot select
+  stuck at 1 (mutant 106). By reasoning, not proof, no testbench at the
+  ports can catch either. Mutant 18 writes the entry's tag half a cycle
+  early. A stored tag is read only as the entry behind the head, a grant to
+  that entry in the same cycle is bypassed, and a push never writes it while
+  more than one entry is stored (rtl/rs_order_queue.sv). Mutant 106 acts
+  only in idle cycles after a completion with fewer beats than its Length
+  needs. Its extra word writes stay in the buffer of that completion's tag,
+  whose read ends with MALFORMED and error-flagged beats (interface
+  specification, sections 5, 7.2 and 8), and the tag is in quarantine long
+  after the writes end (section 7.4). They can delay a bank's release read,
+  whose cycle is not specified (section 9). A directed case of such
+  completions on port 0, run outside the repository, gave output traces
+  equal to the design's in every cycle; the RTL assertion
+  `a_write_before_end` of rs_receive.sv fails on it at once, but the mutant
+  runs leave assertions out. Only a gap or a `sop` beat inside a completion
+  would show the mutant at the ports, and the interface forbids both
+  (section 2.5). A third mutant, the clear value of port 1's `held_load`
+  inverted, was set aside by the command's rule without proof.
 - `desc_ready` is the AND of two registers, not one register as the other
   port outputs.
-- Each open item that a check fails is a row of
+- A check that fails would stand as a row of
   [signoff/pending](signoff/pending) (the command's checks) or of
-  [flow/pending](flow/pending) (the project's own checks).
+  [flow/pending](flow/pending) (the project's own checks). Both lists are
+  empty, since no check fails in run 10.
 
-Passed in the whole run of run 8: lock, size, placement, structure, design,
-grid, lvs, equiv, parasitics, electrical, slack (36 items, every mode and
-corner), corners, bench, crossings, coverage, rtl, power, macros, ir,
-gatesim, exceptions, constrained, clocks (port registers near the mean
-arrival, clock-pin slew), sdc, routing, mutants and goals (see
-[runs/signoff_run8.txt](runs/signoff_run8.txt)).
+Hold slack at FF is 1.1 ps at sign-off, so little margin is left for flat
+timing at the top level.
 
 ## Build and test
 
@@ -129,8 +125,8 @@ tree checks and the equivalence proof of the final netlist. It took about
 passed and failed.
 
 `make signoff` builds the layout from a clean checkout to GDS, runs the
-project's own checks and then the whole `signoff run`, which took 2 h 57 min
-with four jobs in run 8 (`make signoff SIGNOFF_JOBS=4`, and
+project's own checks and then the whole `signoff run`, which took 3 h 20 min
+with four jobs in run 10 (`make signoff SIGNOFF_JOBS=4`, and
 `SIGNOFF_FLAGS=--record` to write runs/signoff.csv). `make model` runs the protocol models and `make cover`
 the sustained run in the four-state simulator, where the allocator's
 fairness cover prints when it fires. `make picture` draws the layout.
