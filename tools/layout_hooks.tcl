@@ -24,9 +24,10 @@ proc hook_routed_clock_repair {max_skew rules} {
   repair_clock_tree -max_skew $max_skew -extract_args [list -ext_model_file $rules]
 }
 
-# Setup and hold repair on extracted parasitics, rerouting what it touches
-proc hook_routed_timing_repair {rules} {
-  repair_routed_timing -setup_margin 0 -hold_margin 0 -extract_args [list -ext_model_file $rules]
+# Setup and hold repair on extracted parasitics, rerouting what it touches;
+# hold is repaired to the margin given
+proc hook_routed_timing_repair {rules hold_margin} {
+  repair_routed_timing -setup_margin 0 -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
 }
 
 # Router markers and wiring faults of the routed layout
