@@ -31,7 +31,7 @@ report_clock_skew
 
 # Repairs on the extracted layout reroute only the nets that they touch
 unset_dont_use $hold_cells
-hook_routed_timing_repair $rules
+hook_routed_timing_repair $rules $routed_hold_margin
 set_dont_use $hold_cells
 
 # ------------------------------------------------------------------------------

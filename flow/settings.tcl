@@ -92,6 +92,11 @@ set clock_wire_layer   M5
 # buffer's input at SS, the latest sinks of the tree in run 9
 set memory_clock_buffer BUFx16f_ASAP7_75t_SL
 set hold_margin        3
+# Hold slack in ps that the timing ECO on the extracted layout keeps in hand at
+# FF. Without it, run 10 left 1.1 ps at sign-off, too little for flat timing
+# of the block inside the chip, where the clock arrives through the chip's own
+# tree and hold inside the block reads worse than in the block alone.
+set routed_hold_margin 8
 set filler_cells       {}
 foreach vt $vt_flavours {
   foreach filler {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
