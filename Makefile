@@ -24,7 +24,7 @@ export BUILD_DIR    := $(BUILD)
 LAYOUT_ENV := RS_SCAN_FREE=1 LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 .DELETE_ON_ERROR:
-.PHONY: all stack synth floorplan pdn place cts route final gds gds-check vt-check clock-check scan-shift reset-check power-sources signoff report stage-check floorplan-check picture early prove bench cover model ci clean FORCE
+.PHONY: all stack synth floorplan pdn place cts route final gds gds-check vt-check clock-check scan-shift reset-check power-sources signoff report stage-check floorplan-check views views-check picture early prove bench cover model ci clean FORCE
 
 all: place
 
@@ -232,6 +232,39 @@ reset-check: $(call stage_def,final)
 power-sources: $(call stage_def,pdn)
 	cmp $(BUILD)/pdn/power_sources.toml signoff/power_sources.toml
 
+# Hand-off views of the final layout: the LEF abstract and one Liberty view
+# a corner, each written in a session of its own, with the final netlist,
+# parasitics, GDS and constraints beside them
+VIEWS_DIR    := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEW_FILES   := $(VIEWS_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+CORE_PERIOD  := $(shell sed -n 's/^create_clock -name core_clk -period \([0-9.]*\) .*/\1/p' constraints/func.sdc)
+
+$(VIEWS_DIR)/$(TOP).lef: $(call stage_def,final) flow/views.tcl flow/settings.tcl
+	mkdir -p $(VIEWS_DIR)
+	VIEW=lef VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT) -log $(VIEWS_DIR)/lef.log flow/views.tcl
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(call stage_def,final) flow/views.tcl flow/settings.tcl constraints/func.sdc
+	mkdir -p $(VIEWS_DIR)
+	VIEW=$* VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT) -log $(VIEWS_DIR)/$*.log flow/views.tcl
+
+views: $(VIEW_FILES) $(GDS)
+	cp $(FINAL_NETLIST) $(FINAL_SPEF) $(GDS) constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
+
+# The views against the final netlist and DEF and against each other; a set
+# with a renamed pin and the slow view standing for the fast one must fail
+views-check: views
+	python3 flow/check_views.py $(VIEWS_DIR) --netlist $(FINAL_NETLIST) --def $(call stage_def,final) \
+	  --period $(CORE_PERIOD) --constant scan_en --no-hold core_rst_n ref_rst_n
+	rm -rf $(VIEWS_DIR)/bad && mkdir -p $(VIEWS_DIR)/bad
+	cp $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_SS.lib $(VIEWS_DIR)/bad/
+	sed 's/$(TOP)_SS/$(TOP)_FF/' $(VIEWS_DIR)/$(TOP)_SS.lib > $(VIEWS_DIR)/bad/$(TOP)_FF.lib
+	sed 's/pin("egress_data\[511\]")/pin("egress_datx[511]")/' $(VIEWS_DIR)/$(TOP)_TT.lib > $(VIEWS_DIR)/bad/$(TOP)_TT.lib
+	! python3 flow/check_views.py $(VIEWS_DIR)/bad --netlist $(FINAL_NETLIST) --def $(call stage_def,final) \
+	  --period $(CORE_PERIOD) --constant scan_en --no-hold core_rst_n ref_rst_n > $(VIEWS_DIR)/views_check_bad.txt
+	grep -q "^FAIL  Liberty TT: 1 ports of the netlist missing" $(VIEWS_DIR)/views_check_bad.txt
+	grep -q "^FAIL  corners: median clock-to-output" $(VIEWS_DIR)/views_check_bad.txt
+
 # Layout picture for the documents, from the final layout
 picture: $(call stage_def,final)
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/picture.tcl
@@ -255,7 +288,7 @@ model:
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS  ?= 3
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := gds-check vt-check floorplan-check power-sources clock-check scan-shift reset-check
+OWN_CHECKS := gds-check vt-check floorplan-check power-sources clock-check scan-shift reset-check views-check
 
 signoff: gds
 	@failed=0; \
@@ -269,7 +302,7 @@ signoff: gds
 # The checks of every landing, with the flow through detailed routing; the
 # closing line counts the steps
 CI_STEPS := bench cover place stage-check floorplan-check early route final gds gds-check vt-check \
-  power-sources reset-check scan-shift clock-check prove
+  power-sources reset-check scan-shift clock-check views-check prove
 
 ci:
 	@passed=0; failed=0; \
