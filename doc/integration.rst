@@ -13,9 +13,10 @@ needs to place, connect, time and test it.
 1. Views
 ========
 
-The views below are derived from the final routed database of the block.
-The routed stages are not built yet, so none of them is delivered yet; the
-README says what is open.
+The views below are derived from the final routed database of the block by
+``make views``, which writes them to ``build/views/``; ``make views-check``
+compares them with the final netlist and DEF and with each other. The README
+names the run and commit of the delivered layout.
 
 .. table:: Hand-off views
 
@@ -26,10 +27,31 @@ README says what is open.
    LEF                     abstract for placement and routing
    Liberty (SS, TT, FF)    timing views, one per corner
    Verilog netlist         final netlist with scan chains
-   SPEF (per corner)       parasitics of the final layout
+   SPEF                    parasitics of the final layout, all corners
    SDC (``func``, ``shift``) constraints by mode
    Stack script            derives the M7 technology from the kit
    ======================= ==============================================
+
+The LEF abstract blocks every routing layer that the block uses over its
+whole area, with the pins cut out; the VDD and VSS pins hold the block's
+whole grid, of which the chip joins only the M7 straps (section 4).
+
+Each Liberty view is written in a session of its own with only that
+corner's cell libraries loaded, so that no delay of another corner enters
+it. It models the ``func`` mode: ``scan_en`` is held low and the shift
+mode has no view. The view is written from the functional constraints
+without their input driving cell, so that the chip's own drivers are not
+counted twice. Three limits of the views are known:
+
+- The path exceptions with ``-through`` or ``-to`` are left out of the
+  model, which may therefore be tighter than the block.
+- The resets ``core_rst_n`` and ``ref_rst_n`` have a setup check only,
+  from their maximum delay of one ``core_clk`` period; they are
+  asynchronous at the pins (section 3).
+- ``desc_data[123:121]`` are connected to nothing inside the block and have
+  no check.
+
+The kit gives one set of extraction rules, so one SPEF serves all corners.
 
 2. Placement and pins
 =====================
@@ -46,8 +68,12 @@ on the west edge and scan outputs on the east edge.
 
 ``core_clk`` must arrive at the pin with the insertion delay of the PCIe
 controllers and the buffer fabric. Inside the block the tree is specified at
-no more than 380 ps of insertion delay and 60 ps of skew; it is not built
-yet. ``ref_clk`` is asynchronous to
+no more than 380 ps of insertion delay and 60 ps of skew; the README gives
+the figures of the delivered layout. The Liberty views carry the tree's
+delay in their clock-to-output arcs and input checks. Hold inside the block
+is repaired to a margin of 8 ps on the extracted layout at FF, so that
+the block keeps some hold slack where the chip's flat timing reads it
+slightly worse than the block's own. ``ref_clk`` is asynchronous to
 ``core_clk``, and the only crossing is the tick synchronizer inside the
 block.
 
