@@ -20,17 +20,17 @@ names the run and commit of the delivered layout.
 
 .. table:: Hand-off views
 
-   ======================= ==============================================
-   View                    Use
-   ======================= ==============================================
-   GDS                     layout, M1 to M7 only
-   LEF                     abstract for placement and routing
-   Liberty (SS, TT, FF)    timing views, one per corner
-   Verilog netlist         final netlist with scan chains
-   SPEF                    parasitics of the final layout, all corners
-   SDC (``func``, ``shift``) constraints by mode
-   Stack script            derives the M7 technology from the kit
-   ======================= ==============================================
+   =========================== ==============================================
+   View                        Use
+   =========================== ==============================================
+   GDS                         layout, M1 to M7 only
+   LEF                         abstract for placement and routing
+   Liberty (SS, TT, FF)        timing views, one per corner
+   Verilog netlist             final netlist with scan chains
+   SPEF                        parasitics of the final layout, all corners
+   SDC (``func``, ``shift``)   constraints by mode
+   Stack script                derives the M7 technology from the kit
+   =========================== ==============================================
 
 The LEF abstract blocks every routing layer that the block uses over its
 whole area, with the pins cut out; the VDD and VSS pins hold the block's

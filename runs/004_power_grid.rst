@@ -65,25 +65,25 @@ are those of run 8.
 
 .. table:: Before and after
 
-   ================================== ============== ==============
-   Figure                             Run 7          Run 8
-   ================================== ============== ==============
-   M6, M7 share of tracks             19.8%, 19.7%   39.5%, 39.5%
-   Bumps (VDD, VSS)                   40, 40         48, 40
-   Feed points (VDD, VSS)             110, 115       1,113, 990
-   Setup slack, flow (ps)             +27.6          +48.7
-   Hold slack, flow (ps)              +5.6           +6.8
-   Router markers                     0              0
-   Global routing overflow            0              0
-   M6, M7 use of free tracks          23.0%, 16.6%   24.4%, 17.1%
-   Die above 100% of routable         1.7%           3.9%
-   core_clk skew, SS (ps)             49.1           52.7
-   core_clk insertion, SS (ps)        308.0          315.5
+   ================================== ================ ================
+   Figure                             Run 7            Run 8
+   ================================== ================ ================
+   M6, M7 share of tracks             19.8%, 19.7%     39.5%, 39.5%
+   Bumps (VDD, VSS)                   40, 40           48, 40
+   Feed points (VDD, VSS)             110, 115         1,113, 990
+   Setup slack, flow (ps)             +27.6            +48.7
+   Hold slack, flow (ps)              +5.6             +6.8
+   Router markers                     0                0
+   Global routing overflow            0                0
+   M6, M7 use of free tracks          23.0%, 16.6%     24.4%, 17.1%
+   Die above 100% of routable         1.7%             3.9%
+   core_clk skew, SS (ps)             49.1             52.7
+   core_clk insertion, SS (ps)        308.0            315.5
    Logic cells, of them hold buffers  121,783, 16,163  121,176, 16,002
-   Logic cell area (um2)              20,651.3       20,973.6
-   Utilization, routed                61.4%          61.8%
-   SLVT share of logic cells          8.6%           10.4%
-   ================================== ============== ==============
+   Logic cell area (um2)              20,651.3         20,973.6
+   Utilization, routed                61.4%            61.8%
+   SLVT share of logic cells          8.6%             10.4%
+   ================================== ================ ================
 
 The clock check passes at every corner and mode of run 8.
 
