@@ -9,35 +9,37 @@ at M7, clocked at 1.4 GHz, with 22 SRAM macros and about 93,000 cells.
 
 ![Routed layout: bank columns west and east, port strip south](doc/images/read_splitter.png)
 
-The picture shows the routed layout of run 10 (signal and clock wiring over the
+The picture shows the routed layout of run 11 (signal and clock wiring over the
 cells and macros, supply grid hidden), made by `make picture`.
 
 ## Targets and results
 
 Figures come from the runs in [runs/](runs/runs.rst). Layout figures are from
-run 10: RTL of commit 0ad3e8c, scripts of commit 487d8fa. Its whole `signoff
+run 11: RTL of commit 0ad3e8c, scripts of commit 6d12e48. Its whole `signoff
 run`, made by `make signoff`, ended in SIGNOFF PASS; it is recorded in
 [runs/signoff.csv](runs/signoff.csv) and excerpted in
-[runs/signoff_run10.txt](runs/signoff_run10.txt). Run 10 differs from run 9
-only in the buffer of each memory clock pin
-([runs/005_memory_clock_pins.rst](runs/005_memory_clock_pins.rst)).
+[runs/signoff_run11.txt](runs/signoff_run11.txt). Run 11 differs from run 10
+only in the hold margin of the timing ECO on the extracted layout, 8 ps in
+place of 0, and is the first run whose hand-off views were written and
+checked ([runs/006_hold_margin_and_views.rst](runs/006_hold_margin_and_views.rst)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | core_clk 0.714 ns | setup +22.3 ps at SS, hold +1.1 ps at FF, both modes, sign-off | 10 |
-| Egress throughput | 45 bytes/cycle | 50.17 bytes/cycle, sustained run | 10, sign-off bench |
-| Cells | about 80,000 (ceiling 160,000) | 92,849 after synthesis (sign-off's count); 121,916 with logic after routing, 15,904 of them hold buffers | 10 |
-| SLVT share | 28% at most | 7.3% of logic cells (`make vt-check`) | 10 |
-| Outline | 3:2 at 58% | core 330.6 x 220.3 um (1.500), 58.02% at the floorplan, 61.5% routed | 10 |
-| Scan chains | 800 flops at most | 45 chains, 11 to 724 flops, all shift (`make scan-shift`) | 10 |
-| Insertion delay, skew | 380 ps, 60 ps | 317.2 ps, skew 55.7 ps at SS in both modes (`make clock-check`) | 10 |
-| Grid share of M6, M7 tracks | recorded | 38.5%, 38.5% | 10 |
-| Nothing above M7 | required | no GDS shape above M7 (`make gds-check`) | 10 |
-| Static IR drop | 3% per rail | 2.47% VDD, 2.70% VSS at SS, sign-off | 10 |
-| DRC | no class of error beyond a stock block's | passed on 157 of 782 windows, sign-off | 10 |
-| Router markers, overflow | 0 | 0 markers, 0 overflow | 10 |
-| Outputs after reset | none unknown | 17 one-bit outputs defined in RTL and netlist (`make reset-check`) | 10 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.75% of branches, sign-off | 10 |
+| Clock | core_clk 0.714 ns | setup +22.3 ps at SS, hold +4.9 ps at FF, both modes, sign-off | 11 |
+| Egress throughput | 45 bytes/cycle | 50.17 bytes/cycle, sustained run | 11, sign-off bench |
+| Cells | about 80,000 (ceiling 160,000) | 92,849 after synthesis (sign-off's count); 121,973 with logic after routing, 15,961 of them hold buffers | 11 |
+| SLVT share | 28% at most | 7.3% of logic cells (`make vt-check`) | 11 |
+| Outline | 3:2 at 58% | core 330.6 x 220.3 um (1.500), 58.02% at the floorplan, 61.5% routed | 11 |
+| Scan chains | 800 flops at most | 45 chains, 11 to 724 flops, all shift (`make scan-shift`) | 11 |
+| Insertion delay, skew | 380 ps, 60 ps | 317.2 ps, skew 55.7 ps at SS in both modes (`make clock-check`) | 11 |
+| Grid share of M6, M7 tracks | recorded | 38.5%, 38.5% | 11 |
+| Nothing above M7 | required | no GDS shape above M7 (`make gds-check`) | 11 |
+| Static IR drop | 3% per rail | 2.47% VDD, 2.70% VSS at SS, sign-off | 11 |
+| DRC | no class of error beyond a stock block's | passed on 157 of 782 windows, sign-off | 11 |
+| Router markers, overflow | 0 | 0 markers, 0 overflow | 11 |
+| Outputs after reset | none unknown | 17 one-bit outputs defined in RTL and netlist (`make reset-check`) | 11 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.75% of branches, sign-off | 11 |
+| Hand-off views | LEF, Liberty at SS, TT, FF | written from the final layout, one session a corner, and checked (`make views-check`) | 11 |
 
 ## Status
 
@@ -57,14 +59,20 @@ Closed:
   stitching, placement, clock trees with the memories on the register tree,
   routing, a timing ECO on extracted parasitics, fillers and the GDS merge
   with the derived layer map.
-- The whole sign-off of run 10 in both modes, flat: SIGNOFF PASS, 28 checks
+- The whole sign-off of run 11 in both modes, flat: SIGNOFF PASS, 28 checks
   passed and six not applicable, recorded in runs/signoff.csv (`make
   signoff` with `SIGNOFF_FLAGS=--record`, run as one command). The
   project's own checks passed in the same run.
-- Static IR drop within 3% per rail: 2.47% VDD and 2.70% VSS in run 10.
+- Static IR drop within 3% per rail: 2.47% VDD and 2.70% VSS in run 11.
 - core_clk insertion delay and skew within 380 ps and 60 ps at every corner
-  and mode: 317.2 ps and 55.7 ps at SS in run 10, after the memory clock
-  pins got stronger buffers. Run 9 had missed the skew limit by 0.1 ps.
+  and mode: 317.2 ps and 55.7 ps at SS in runs 10 and 11, after the memory
+  clock pins got stronger buffers. Run 9 had missed the skew limit by 0.1 ps.
+- Hold repaired to a margin on the extracted layout: sign-off's hold slack
+  at FF is 4.9 ps in run 11, against 1.1 ps in run 10.
+- The hand-off views of [doc/integration.rst](doc/integration.rst): a LEF
+  abstract and a Liberty view at each of SS, TT and FF, each corner written
+  in a session of its own, with the final netlist, SPEF, GDS and SDC beside
+  them in `build/views/` (`make views`).
 - Equivalence of the final netlist with the RTL (`make prove`).
 - The testbench: 12 runs pass in the sign-off command's bench check
   (Verilator) and in the four-state simulator, the allocator's no-starvation
@@ -73,8 +81,9 @@ Closed:
   branches; the one branch not taken is the saturation of the receiver's
   slot index at 63.
 - The project's own checks, each seen to fail on a bad input: GDS layers,
-  SLVT share, floorplan targets, clock tree, scan shift, reset, power
-  sources (described under Build and test).
+  SLVT share, floorplan targets, clock tree, scan shift, reset and views;
+  the power source check compares two files (described under Build and
+  test).
 
 Open:
 - Two mutants survive, although both draws pass their bars: an inverted
@@ -100,13 +109,17 @@ Open:
   inverted, was set aside by the command's rule without proof.
 - `desc_ready` is the AND of two registers, not one register as the other
   port outputs.
+- The Liberty views leave out the path exceptions with `-through` or `-to`
+  (the router warns of it), so they may be tighter than the block; the
+  resets have a setup check only, and there is no view of the shift mode
+  (doc/integration.rst, section 1).
+- Hold slack at FF is 4.9 ps at sign-off in run 11. The flow repaired hold
+  to 8 ps on its own extraction, which read the worst endpoint, the write
+  data of port 0's context file, at least 2.6 ps better than sign-off does.
 - A check that fails would stand as a row of
   [signoff/pending](signoff/pending) (the command's checks) or of
   [flow/pending](flow/pending) (the project's own checks). Both lists are
-  empty, since no check fails in run 10.
-
-Hold slack at FF is 1.1 ps at sign-off, so little margin is left for flat
-timing at the top level.
+  empty, since no check fails in run 11.
 
 ## Build and test
 
@@ -119,15 +132,16 @@ sustained run in the four-state simulator with its cover, and the flow at
 full size through detailed routing, the timing ECO and the GDS. On the
 placed layout it runs a stage check (slack, unconstrained endpoints,
 supplies and macros), the floorplan check and the early sign-off; on the
-final layout the GDS layer, SLVT, power source, reset, scan shift and clock
-tree checks and the equivalence proof of the final netlist. It took about
-50 minutes from a clean clone. The closing line counts the steps that
+final layout the GDS layer, SLVT, power source, reset, scan shift, clock
+tree and views checks and the equivalence proof of the final netlist. It
+took about an hour from a clean clone. The closing line counts the steps that
 passed and failed.
 
 `make signoff` builds the layout from a clean checkout to GDS, runs the
-project's own checks and then the whole `signoff run`, which took 3 h 20 min
-with four jobs in run 10 (`make signoff SIGNOFF_JOBS=4`, and
-`SIGNOFF_FLAGS=--record` to write runs/signoff.csv). `make model` runs the protocol models and `make cover`
+project's own checks and then the whole `signoff run`, which took 3 h 15 min
+with four jobs in run 11 (`make signoff SIGNOFF_JOBS=4`, and
+`SIGNOFF_FLAGS=--record` to write runs/signoff.csv). `make views` writes the
+hand-off views into `build/views/`. `make model` runs the protocol models and `make cover`
 the sustained run in the four-state simulator, where the allocator's
 fairness cover prints when it fires. `make picture` draws the layout.
 
@@ -143,6 +157,7 @@ repeat its checks.
 | `scan-shift` | every chain shifts with its length and polarity, in chain-file order | a netlist copy with a cut link and swapped flops, a chain file with a flop left out |
 | `reset-check` | no one-bit output unknown after reset, flags low in reset, RTL and netlist | an RTL copy without the credit counters' reset, a netlist copy with an open D pin |
 | `power-sources` | the committed bump feed points equal the grid stage's | - |
+| `views-check` | LEF and Liberty views against the final netlist and DEF: macro size, pins and directions, a clock arc on every output, setup and hold checks on every timed input, no minimum period over the clock, delays rising from FF to TT to SS | a set with a renamed pin and the SS view standing for the FF view |
 | `stage-check` | placed slack and constraints against the pending list | `tests/cases/stage_report_bad.rpt` |
 
 The build needs the sign-off command `signoff`, the synthesis, layout,
