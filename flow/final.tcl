@@ -29,9 +29,85 @@ report_worst_slack -min -digits 1
 hook_routed_clock_repair $clock_max_skew $rules
 report_clock_skew
 
+# ------------------------------------------------------------------------------
+# Hold as sign-off reads it
+# ------------------------------------------------------------------------------
+
+# The router's own extraction gives short nets more capacitance than OpenRCX,
+# which sign-off runs, so it read hold up to 3.7 ps more optimistically at
+# the worst endpoints of run 11. Before each repair, OpenRCX extracts the
+# layout, and every endpoint near the margin whose slack it reads lower gets
+# the difference added to the hold uncertainty at its clock pin. The repair
+# then aims at the slack that sign-off reads. A second pass corrects the
+# nets that the first repair made.
+set rcx_script [file join [file dirname [info script]] extract_rcx.tcl]
+set rcx_window 40
+set rcx_reach  [expr {$routed_hold_margin + 6}]
+set hold_uncertainty [dict create]
+set sdc_text [read [set sdc_channel [open $sdc_file]]]
+close $sdc_channel
+foreach {line value clock} [regexp -all -inline {set_clock_uncertainty\s+-hold\s+([0-9.]+)\s+\[get_clocks\s+(\w+)\]} $sdc_text] {
+  dict set hold_uncertainty $clock $value
+}
+
+proc correlate_hold {pass rules} {
+  global final_db rcx_script rcx_window rcx_reach hold_uncertainty
+  set stem     [file join [file dirname $final_db] rcx_pass$pass]
+  file mkdir [file dirname $final_db]
+  write_def $stem.def
+  exec env RCX_DEF=$stem.def RCX_SPEF=$stem.spef openroad -threads 4 -no_splash -exit \
+    $rcx_script >@ stdout 2>@ stderr
+
+  set router_slack [dict create]
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $rcx_window] {
+    dict set router_slack [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
+  }
+
+  read_spef $stem.spef
+  set clock_pin_delta [dict create]
+  set rows {}
+  set rcx_ends [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $rcx_reach]
+  foreach path_end $rcx_ends {
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    set slack    [get_property $path_end slack]
+    if {![dict exists $router_slack $endpoint]} {
+      error "hold at $endpoint reads $slack ps with OpenRCX and over $rcx_window ps with the router's extraction"
+    }
+    set delta     [expr {[dict get $router_slack $endpoint] - $slack}]
+    set clock_pin [get_full_name [get_property $path_end endpoint_clock_pin]]
+    set clock     [get_name [get_property $path_end endpoint_clock]]
+    if {![dict exists $hold_uncertainty $clock]} {
+      error "the constraints give $clock no hold uncertainty"
+    }
+    lappend rows [list $endpoint [dict get $router_slack $endpoint] $slack]
+    if {$delta > 0 && (![dict exists $clock_pin_delta $clock_pin] || $delta > [lindex [dict get $clock_pin_delta $clock_pin] 0])} {
+      dict set clock_pin_delta $clock_pin [list $delta $clock]
+    }
+  }
+
+  set channel [open $stem.rpt w]
+  puts $channel [format "%-90s %10s %10s" "endpoint within $rcx_reach ps at OpenRCX" router OpenRCX]
+  foreach row [lsort -real -index 2 $rows] {
+    puts $channel [format "%-90s %10.2f %10.2f" {*}$row]
+  }
+  dict for {clock_pin entry} $clock_pin_delta {
+    lassign $entry delta clock
+    set_clock_uncertainty -hold [expr {[dict get $hold_uncertainty $clock] + $delta}] [get_pins $clock_pin]
+    puts $channel [format "uncertainty %-80s +%.2f" $clock_pin $delta]
+  }
+  close $channel
+  puts "final: pass $pass, [llength $rcx_ends] endpoints within $rcx_reach ps at OpenRCX, [dict size $clock_pin_delta] clock pins given more hold uncertainty"
+
+  hook_extract $rules 0
+  report_worst_slack -min -digits 1
+}
+
 # Repairs on the extracted layout reroute only the nets that they touch
 unset_dont_use $hold_cells
-hook_routed_timing_repair $rules $routed_hold_margin
+foreach pass {1 2} {
+  correlate_hold $pass $rules
+  hook_routed_timing_repair $rules $routed_hold_margin
+}
 set_dont_use $hold_cells
 
 # ------------------------------------------------------------------------------
@@ -55,4 +131,6 @@ write_spef [file rootname $final_db].spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end \
+  > [file rootname $final_db].hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
