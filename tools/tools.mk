@@ -28,6 +28,9 @@ LAYOUT_HOOKS   = tools/layout_hooks.tcl
 SIMULATE       = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 SIM_VERSION    = poppy --version
 
+# Options of a random start state of the design's registers, the seed appended
+SIM_RANDOM_START = --two-state-module $(TOP) --two-state=random:
+
 # Gate-level runs of the project's own checks, one run a thread, repeatable
 SIMULATE_GATES = poppy sim --threads 1 --build-threads 2 --repeat -nospecify
 
