@@ -63,12 +63,21 @@ module rs_desc_intake
   logic [127:0] packet;
   logic         skid_ready;
   logic         room;
+  logic         rst_last;
+
+  // Port closed one cycle past the reset
+  // The reset register falls at the third edge after core_rst_n rises, and
+  // desc_ready would follow it at once. Held low one cycle longer, it first
+  // rises at the fourth edge, as every other port output does.
+  always_ff @(posedge clk) begin
+    rst_last <= rst;
+  end
 
   // Input skid buffer
   // A read in the output register counts as open, so at most 64 reads are
   // ever accepted and a read never waits for a table entry. The skid buffer
   // is ready in reset, so reset closes the port here.
-  assign room       = !rst && !open_full && !(open_almost_full && packet_valid);
+  assign room       = !rst && !rst_last && !open_full && !(open_almost_full && packet_valid);
   assign desc_ready = skid_ready && room;
 
   rs_skid #(
