@@ -67,7 +67,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 36,
+    "seconds": 47,
     "plusargs": [
       "+test=workload",
       "+test=small_reads",
