@@ -24,7 +24,7 @@ export BUILD_DIR    := $(BUILD)
 LAYOUT_ENV := RS_SCAN_FREE=1 LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 .DELETE_ON_ERROR:
-.PHONY: all stack synth floorplan pdn place cts route final gds gds-check vt-check clock-check scan-shift reset-check power-sources signoff report stage-check floorplan-check views views-check picture early prove bench cover model ci clean FORCE
+.PHONY: all stack synth floorplan pdn place cts route final gds gds-check vt-check clock-check scan-shift reset-check reset-sweep power-sources own-checks signoff report stage-check floorplan-check views views-check worst-paths hold-cells picture early prove bench cover model ci clean FORCE
 
 all: place
 
@@ -227,6 +227,16 @@ reset-check: $(call stage_def,final)
 	  --interface doc/interface.rst --rtl $(RTL) --netlist $(FINAL_NETLIST) \
 	  --kit-models $(KIT)/verilog/stdcell --models $(SIM_MODELS) --work $(BUILD)/reset
 
+# The bench's resets from an unknown start in four states and from three
+# random starts in two, and its sweeps of the resets over the tick transfer,
+# in the RTL alone. A copy whose hold-off counter keeps its start state
+# through the reset must fail.
+SWEEP_WORK ?= $(BUILD)/reset_sweep
+
+reset-sweep:
+	tclsh tests/reset/reset_sweep.tcl -simulate "$(SIMULATE)" -random-start "$(SIM_RANDOM_START)" \
+	  -files tb/read_splitter_tb.f -work $(SWEEP_WORK)
+
 # Sign-off reads the bump feed points from a committed copy of what the grid
 # stage writes, which must be the same
 power-sources: $(call stage_def,pdn)
@@ -251,6 +261,30 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(call stage_def,final) flow/views.tcl flow/settings.
 views: $(VIEW_FILES) $(GDS)
 	cp $(FINAL_NETLIST) $(FINAL_SPEF) $(GDS) constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
 
+# The worst sign-off endpoints of each mode and corner, with their paths
+# timed again from sign-off's own inputs and their slacks held to its figures
+WORST_DIR     ?= $(BUILD)/worst_paths
+WORST_SIGNOFF := $(BUILD)/signoff/full
+WORST_SETS    := func:SS:max:10 func:FF:min:10 shift:SS:max:5 shift:FF:min:5
+WORST_LEFS    := $(addprefix $(PLATFORM)/lef/,fakeram_256x128.lef fakeregfile_128x64.lef fakeregfile_64x64.lef)
+
+worst-paths: flow/worst_paths.tcl flow/worst_paths.py
+	mkdir -p $(WORST_DIR)
+	@set -e; for set in $(WORST_SETS); do \
+	  IFS=: read mode corner side count <<< "$$set"; \
+	  name=$(WORST_DIR)/$${mode}_$${corner}_$${side}; \
+	  python3 flow/worst_paths.py select $(WORST_SIGNOFF)/timing/$$mode/$$corner/sta.tsv $$side $$count $$name.endpoints; \
+	  env -u RS_SCAN_FREE WORST_MODE=$$mode WORST_CORNER=$$corner WORST_SIDE=$$side WORST_ENDPOINTS=$$name.endpoints \
+	    WORST_REPORT=$$name.rpt SIGNOFF_DIR=$(WORST_SIGNOFF) SDC_FILE=constraints/$$mode.sdc \
+	    openroad -threads 4 -no_splash -exit -log $$name.log flow/worst_paths.tcl; \
+	done
+	@set -e; for set in $(WORST_SETS); do \
+	  IFS=: read mode corner side count <<< "$$set"; \
+	  name=$(WORST_DIR)/$${mode}_$${corner}_$${side}; \
+	  python3 flow/worst_paths.py table $$name.rpt $$name.endpoints $$side "$$mode $$side at $$corner" \
+	    --def $(call stage_def,final) --lef $(WORST_LEFS); \
+	done > $(WORST_DIR)/worst_paths.rst
+
 # The views against the final netlist and DEF and against each other; a set
 # with a renamed pin and the slow view standing for the fast one must fail
 views-check: views
@@ -264,6 +298,22 @@ views-check: views
 	  --period $(CORE_PERIOD) --constant scan_en --no-hold core_rst_n ref_rst_n > $(VIEWS_DIR)/views_check_bad.txt
 	grep -q "^FAIL  Liberty TT: 1 ports of the netlist missing" $(VIEWS_DIR)/views_check_bad.txt
 	grep -q "^FAIL  corners: median clock-to-output" $(VIEWS_DIR)/views_check_bad.txt
+
+# Hold buffers of the final layout by the class of endpoint they serve, with
+# their area and power at TT under the activity of the sign-off workload; a
+# run on a missing database must fail. ACTIVITY_FILE=default takes a stated
+# default activity instead.
+HOLD_CELLS_DIR := $(BUILD)/hold_cells
+ACTIVITY_FILE  := $(BUILD)/signoff/full/activity/activity.tcl
+
+hold-cells: private LAYOUT_THREADS := 4
+hold-cells: $(call stage_def,final) flow/hold_cells.tcl flow/settings.tcl constraints/func.sdc
+	mkdir -p $(HOLD_CELLS_DIR)
+	! HOLD_CELLS_DB=$(BUILD)/final/missing.odb HOLD_CELLS_DIR=$(HOLD_CELLS_DIR) \
+	  $(LAYOUT) flow/hold_cells.tcl > $(HOLD_CELLS_DIR)/hold_cells_bad.txt
+	grep -q "^FAIL  cannot read $(BUILD)/final/missing.odb" $(HOLD_CELLS_DIR)/hold_cells_bad.txt
+	HOLD_CELLS_DIR=$(HOLD_CELLS_DIR) ACTIVITY_FILE=$(ACTIVITY_FILE) \
+	  $(LAYOUT) -log $(HOLD_CELLS_DIR)/hold_cells.log flow/hold_cells.tcl
 
 # Layout picture for the documents, from the final layout
 picture: $(call stage_def,final)
@@ -281,27 +331,36 @@ cover:
 model:
 	$(MAKE) -C model model
 
-# The whole sign-off from a clean checkout: the flow to GDS, the project's
-# own checks and the sign-off command. An open item on the pending list
-# leaves the command's exit at 0.
-# The whole run takes about 15 GB with three jobs and 20 GB with four.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# The whole sign-off from a clean checkout: the flow to GDS, then the
+# sign-off command with the project's own checks running beside it. An open
+# item on the pending list leaves the command's exit at 0.
+# The command takes about 20 GB with four jobs and 30 GB with six.
+# SIGNOFF_FLAGS=--release applies the release bars and compares the figures
+# with runs/signoff.csv; SIGNOFF_FLAGS=--record writes them there instead.
 SIGNOFF_JOBS  ?= 3
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := gds-check vt-check floorplan-check power-sources clock-check scan-shift reset-check views-check
+OWN_CHECKS := gds-check vt-check floorplan-check power-sources clock-check scan-shift reset-check reset-sweep views-check
 
-signoff: gds
+own-checks: $(call stage_def,final) $(GDS)
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "signoff: $$check FAILED"; }; \
 	done; \
+	echo "own checks: $$failed failed"; \
+	test $$failed -eq 0
+
+signoff: gds
+	@failed=0; \
+	$(MAKE) --no-print-directory own-checks > $(BUILD)/own_checks.log 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF) --out $(BUILD)/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || { failed=$$((failed + 1)); echo "signoff: command FAILED"; }; \
+	wait $$checks || { failed=$$((failed + 1)); echo "signoff: own checks FAILED"; }; \
+	cat $(BUILD)/own_checks.log; \
 	echo "signoff: $$failed steps failed"; \
 	test $$failed -eq 0
 
 # The checks of every landing, with the flow through detailed routing; the
 # closing line counts the steps
-CI_STEPS := bench cover place stage-check floorplan-check early route final gds gds-check vt-check \
+CI_STEPS := bench cover reset-sweep place stage-check floorplan-check early route final gds gds-check vt-check \
   power-sources reset-check scan-shift clock-check views-check prove
 
 ci:
