@@ -10,8 +10,9 @@ The plan was reviewed against the requirements by reviewers who had no part
 in it, working concrete cases through it. The table below lists every fault
 that was shown, with its failing case, severity, fix and the test or run that
 covers it. Cases R1 to R10 come from the first review of the plan, S1 to S5
-from a second reading of the plan, and P1 to P4 from the project's own
-reading while writing the specification.
+from a second reading of the plan, P1 to P4 from the project's own
+reading while writing the specification, and C1 to C3 from the closing of
+the routed block (run 12).
 
 1. Faults and fixes
 ===================
@@ -155,3 +156,30 @@ reading while writing the specification.
      - serious
      - A configuration packet waits until every earlier read has been cut.
      - bench run ``config``
+   * - C1
+     - ``desc_ready`` rose in the cycle that starts at the third edge after
+       ``core_rst_n`` rises, one cycle before every other port output and
+       against the reset behaviour of the interface (section 2.3). A
+       descriptor taken then was handled correctly.
+     - minor
+     - ``desc_ready`` is held low for one more cycle by a register of the
+       reset, so it first rises at the fourth edge.
+     - first-cycle check of every bench run
+   * - C2
+     - The resets were tested alone and together only for ``core_rst_n``
+       across the tick transfer, and never from a random register state.
+     - serious
+     - ``ref_rst_n`` alone and both resets at minimum length in each cycle
+       of the tick transfer, an access on every input port in the first
+       cycle after each core reset, and starts from random and unknown
+       register states.
+     - bench run ``reset``; ``make reset-sweep``
+   * - C3
+     - The layout's hold repair read hold up to 3.7 ps (5.4 ps at a memory
+       address pin) more optimistically than sign-off, because the router's
+       extraction gives short nets more capacitance than OpenRCX. The 8 ps
+       margin left 4.9 ps at sign-off in run 11.
+     - serious
+     - The final stage extracts with OpenRCX before each hold repair and adds
+       each endpoint's difference to the hold uncertainty of its clock pin.
+     - final stage of run 12 and its sign-off

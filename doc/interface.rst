@@ -96,7 +96,7 @@ The block must be reset with both resets at power-up.
 
 The reset takes effect at the third ``core_clk`` edge after ``core_rst_n``
 falls and ends at the third edge after it rises. The port outputs come
-from registers (``desc_ready`` from the AND of two), so ``desc_ready``,
+from registers (``desc_ready`` from gates of registers), so ``desc_ready``,
 ``status_valid``, ``egress_valid``, ``egress_last``, ``egress_error``,
 ``pcieN_req_valid``, ``pcieN_cpl_credit`` and ``pcieN_cpl_active`` are low in
 every cycle from the one that starts at the fourth edge after the fall up to
