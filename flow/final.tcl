@@ -103,10 +103,97 @@ proc correlate_hold {pass rules} {
 }
 
 # Repairs on the extracted layout reroute only the nets that they touch
+# ------------------------------------------------------------------------------
+# Hold ECO
+# ------------------------------------------------------------------------------
+
+# Where the rows near a memory pin are full, the repair finds no room for a
+# hold cell and leaves the endpoint short, and each of its rounds is then
+# undone, since the worst slack does not move (the write data of port 0's
+# context file in run 12). Each endpoint still below zero gets a hold cell in
+# the place of the nearest filler wide enough, and the router wires the
+# changed nets again. An endpoint whose setup slack could not pay for the
+# cell stops the stage.
+set eco_hold_cell  HB2xp67_ASAP7_75t_L
+set eco_reach      20
+set eco_setup_need 60
+set eco_most       20
+
+proc patch_hold {rules} {
+  global eco_hold_cell eco_reach eco_setup_need eco_most filler_cells
+  hook_extract $rules 0
+  set short [find_timing_paths -path_delay min -group_path_count [expr {$eco_most + 1}] -endpoint_path_count 1 -slack_max 0]
+  if {[llength $short] == 0} {
+    return
+  }
+  if {[llength $short] > $eco_most} {
+    error "more than $eco_most endpoints are short of hold after the repair"
+  }
+
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set width  [[[ord::get_db] findMaster $eco_hold_cell] getWidth]
+  set reach  [expr {$eco_reach * $dbu}]
+  set fillers {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $filler_cells && [[$inst getMaster] getWidth] >= $width} {
+      lappend fillers $inst
+    }
+  }
+
+  foreach path_end $short {
+    set endpoint [get_property $path_end endpoint]
+    set name     [get_full_name $endpoint]
+    set setup    [get_property [lindex [find_timing_paths -path_delay max -to $endpoint] 0] slack]
+    if {$setup < $eco_setup_need} {
+      error "hold ECO: $name has only $setup ps of setup slack"
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $endpoint] -filter "direction==output"]
+    lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] driver_x driver_y
+
+    set nearest ""
+    set distance $reach
+    foreach filler $fillers {
+      lassign [$filler getLocation] x y
+      set d [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$d < $distance} {
+        set nearest  $filler
+        set distance $d
+      }
+    }
+    if {$nearest eq ""} {
+      error "hold ECO: no filler within $eco_reach um of the driver of $name"
+    }
+    lassign [$nearest getLocation] x y
+    set orient [$nearest getOrient]
+    set fillers [lsearch -all -inline -not -exact $fillers $nearest]
+    odb::dbInst_destroy $nearest
+
+    set buffer    [insert_buffer -buffer_cell $eco_hold_cell -load_pins $endpoint \
+                     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                     -buffer_name hold_eco -net_name hold_eco]
+    set db_buffer [sta::sta_to_db_inst $buffer]
+    $db_buffer setOrient $orient
+    $db_buffer setLocation $x $y
+    $db_buffer setPlacementStatus PLACED
+    puts "final: hold ECO at $name, [get_full_name $buffer] in place of a filler [expr {double($distance) / $dbu}] um from its driver, setup slack $setup ps"
+  }
+
+  filler_placement $filler_cells
+  detailed_route
+  set faults [check_wiring]
+  if {$faults > 0} {
+    error "hold ECO: $faults wiring faults after routing"
+  }
+  hook_extract $rules 0
+  report_worst_slack -min -digits 1
+}
+
 unset_dont_use $hold_cells
 foreach pass {1 2} {
   correlate_hold $pass $rules
   hook_routed_timing_repair $rules $routed_hold_margin
+  patch_hold $rules
 }
 set_dont_use $hold_cells
 
