@@ -24,7 +24,7 @@ export BUILD_DIR    := $(BUILD)
 LAYOUT_ENV := RS_SCAN_FREE=1 LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 .DELETE_ON_ERROR:
-.PHONY: all stack synth floorplan pdn place cts route final gds gds-check vt-check clock-check scan-shift reset-check reset-sweep power-sources own-checks signoff report stage-check floorplan-check views views-check worst-paths hold-cells picture early prove bench cover model ci clean FORCE
+.PHONY: all stack synth floorplan pdn place cts route final gds gds-check vt-check clock-check scan-shift reset-check reset-sweep power-sources own-checks signoff report stage-check floorplan-check views views-check worst-paths hold-compare hold-cells picture early prove bench cover model ci clean FORCE
 
 all: place
 
@@ -298,6 +298,24 @@ views-check: views
 	  --period $(CORE_PERIOD) --constant scan_en --no-hold core_rst_n ref_rst_n > $(VIEWS_DIR)/views_check_bad.txt
 	grep -q "^FAIL  Liberty TT: 1 ports of the netlist missing" $(VIEWS_DIR)/views_check_bad.txt
 	grep -q "^FAIL  corners: median clock-to-output" $(VIEWS_DIR)/views_check_bad.txt
+
+# Hold of sign-off's 20 worst FF endpoints as the final stage's repair read
+# it, beside sign-off's figure; a list with a pin that does not exist must fail
+HOLD_COMPARE_DIR := $(BUILD)/hold_compare
+
+hold-compare: $(call stage_def,final) flow/hold_compare.tcl
+	mkdir -p $(HOLD_COMPARE_DIR)
+	awk -F'\t' '$$1 == "slack" && $$2 == "min"' $(BUILD)/signoff/full/timing/func/FF/sta.tsv \
+	  | sort -t"$$(printf '\t')" -k6,6g | head -20 \
+	  | awk -F'\t' '{ printf "%s %.2f\n", $$6, $$5 * 1000 }' > $(HOLD_COMPARE_DIR)/endpoints.txt
+	test $$(wc -l < $(HOLD_COMPARE_DIR)/endpoints.txt) -eq 20
+	echo "no_such_cell/D 1.00" > $(HOLD_COMPARE_DIR)/bad_endpoints.txt
+	! HOLD_ENDPOINTS=$(HOLD_COMPARE_DIR)/bad_endpoints.txt HOLD_REPORT=$(HOLD_COMPARE_DIR)/bad.txt \
+	  $(LAYOUT_ENV) $(LAYOUT) flow/hold_compare.tcl > $(HOLD_COMPARE_DIR)/bad.log 2>&1
+	grep -q "no pin no_such_cell/D" $(HOLD_COMPARE_DIR)/bad.log
+	HOLD_ENDPOINTS=$(HOLD_COMPARE_DIR)/endpoints.txt HOLD_REPORT=$(HOLD_COMPARE_DIR)/hold_compare.txt \
+	  $(LAYOUT_ENV) $(LAYOUT) -log $(HOLD_COMPARE_DIR)/hold_compare.log flow/hold_compare.tcl
+	cat $(HOLD_COMPARE_DIR)/hold_compare.txt
 
 # Hold buffers of the final layout by the class of endpoint they serve, with
 # their area and power at TT under the activity of the sign-off workload; a

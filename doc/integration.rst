@@ -73,14 +73,20 @@ the figures of the delivered layout. The Liberty views carry the tree's
 delay in their clock-to-output arcs and input checks. Hold inside the block
 is repaired to a margin of 8 ps on the extracted layout at FF, so that
 the block keeps some hold slack where the chip's flat timing reads it
-slightly worse than the block's own. ``ref_clk`` is asynchronous to
+slightly worse than the block's own. The repair reads hold with OpenRCX
+parasitics, as sign-off does, so the margin holds at sign-off too.
+``ref_clk`` is asynchronous to
 ``core_clk``, and the only crossing is the tick synchronizer inside the
 block.
 
 Both resets are asynchronous at the pins and must be held low for at least 8
 ``core_clk`` cycles (``core_rst_n``) and 4 ``ref_clk`` cycles
-(``ref_rst_n``). After a core reset the block issues no request for 512 us
-unless software ends the hold-off (interface specification, section 2.4).
+(``ref_rst_n``). Every port output is low from the cycle that starts at the
+fourth ``core_clk`` edge after ``core_rst_n`` falls up to the one that starts
+at the third edge after it rises (interface specification, section 2.3).
+``ref_rst_n`` alone stops the ticks and changes no other state. After a core
+reset the block issues no request for 512 us unless software ends the
+hold-off (interface specification, section 2.4).
 
 4. Power
 ========
