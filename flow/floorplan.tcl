@@ -75,12 +75,18 @@ foreach inst [$block getInsts] {
     break
   }
 }
-set site_width  [um [$site getWidth]]
-set row_height  [um [$site getHeight]]
 
-set core_area   [expr {($cell_area + $macro_area) * 100.0 / $core_utilization}]
-set core_width  [expr {round(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $core_aspect / $row_height) * $row_height}]
+# The core was sized at RTL freeze (commit 0ad3e8c) to 58% utilization of
+# the cell and macro area at an aspect of 1.5, and keeps that outline for any
+# later netlist, so that the block's size and its bump lattice do not move.
+# A netlist that would need another outline stops the stage.
+lassign $core_outline core_width core_height
+set core_needed [expr {sqrt(($cell_area + $macro_area) * 100.0 / $core_utilization * $core_aspect)}]
+if {abs($core_needed - $core_width) / $core_width > 0.01} {
+  error [format "the netlist needs a core %.3f um wide at %.1f%%, the frozen outline is %.3f um" \
+           $core_needed $core_utilization $core_width]
+}
+
 set core_llx    $core_margin
 set core_lly    $core_margin
 set core_urx    [expr {$core_llx + $core_width}]

@@ -62,6 +62,7 @@ set final_db      $build_dir/final/$design.odb
 
 set core_utilization   58.0        ;# cells and macros over the core, percent
 set core_aspect        1.5         ;# core width over height
+set core_outline       {330.588 220.320} ;# core frozen with the RTL, um
 set core_margin        2.16        ;# core to die edge, um
 set macro_halo         {1.08 2.16} ;# rows kept clear around macros, x and y, um
 set bank_channel       10.8        ;# between the pin edges of a bank pair, um
