@@ -8,11 +8,11 @@ read_splitter,core_area_um2,72835.1
 read_splitter,die_area_um2,75233.7
 read_splitter,excepted_endpoints,10
 read_splitter,exceptions,8
-read_splitter,hold_slack_ns,0.012021
+read_splitter,hold_slack_ns,0.008044
 read_splitter,max_delays_ns,0.714
 read_splitter,period_ns,0.714
 read_splitter,power_mw,219.673
-read_splitter,setup_slack_ns,0.038647
+read_splitter,setup_slack_ns,0.02986
 read_splitter,synth_cells,92849
 read_splitter,timed_endpoints,138144
 read_splitter,wire_length_um,1.40785e+06
