@@ -333,9 +333,10 @@ hold-cells: $(call stage_def,final) flow/hold_cells.tcl flow/settings.tcl constr
 	HOLD_CELLS_DIR=$(HOLD_CELLS_DIR) ACTIVITY_FILE=$(ACTIVITY_FILE) \
 	  $(LAYOUT) -log $(HOLD_CELLS_DIR)/hold_cells.log flow/hold_cells.tcl
 
-# Layout picture for the documents, from the final layout
-picture: $(call stage_def,final)
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/picture.tcl
+# Floorplan picture for the README, from the final layout
+picture: $(call stage_def,final) $(FINAL_NETLIST)
+	python3 flow/picture.py --def $(call stage_def,final) --netlist $(FINAL_NETLIST) \
+	  --lef-dir $(PLATFORM)/lef --out doc/images/$(TOP).png
 
 # The sustained run in the four-state simulator, which prints the fairness
 # cover of the tag allocator when it fires

@@ -7,10 +7,11 @@ a 64 KB buffer of 16 SRAM banks and returns every read in order on a 512-bit
 egress stream. It is one flat block on the ASAP7 kit with the metal stack cut
 at M7, clocked at 1.4 GHz, with 22 SRAM macros and about 93,000 cells.
 
-![Routed layout: bank columns west and east, port strip south](doc/images/read_splitter.png)
+![Floorplan: bank columns west and east, port strip south, crossbar and control in the centre](doc/images/read_splitter.png)
 
-The picture shows the routed layout of run 13 (signal and clock wiring over the
-cells and macros, supply grid hidden), made by `make picture`.
+The picture shows the floorplan of the final layout, with the macros
+labelled by bank group and lane and the standard cells coloured by unit,
+made by `make picture`.
 
 ## Targets and results
 
