@@ -18,6 +18,14 @@
   output is faster at FF than at SS. A view written with another corner's
   delays fails here.
 - A minimum period in a view is at most the clock period.
+- With --mode shift the shift views (DESIGN_shift_CORNER.lib) are checked
+  the same way, with the setup and hold checks required on the inputs that
+  --timed names (the scan inputs, which the shift constraints time).
+- With --exceptions each view's report of path exceptions
+  (DESIGN_CORNER.exceptions.txt or DESIGN_shift_CORNER.exceptions.txt) is
+  read. A boundary path through an exception that the model leaves out fails.
+- The scan ports' setup, hold and clock-to-output at the tables' first entry
+  are printed for each corner.
 
 Exit 0 when every check passes, 1 when one fails, 2 when an input is missing
 or a line cannot be read.
@@ -224,6 +232,47 @@ def has_check(pin, clocks, kind):
     return any(t["related_pin"] in clocks and t["timing_type"] == kind for t in pin["timings"])
 
 
+def first_entries(pin, clocks, kinds, tables, early=None):
+    """First entries of the named tables in the pin's clock groups."""
+    return [value for t in pin["timings"]
+            if t["related_pin"] in clocks and t["timing_type"] in kinds
+            and (early is None or t["sdf_cond"] == early)
+            for name, (value,) in t["tables"].items() if name in tables]
+
+
+# ------------------------------------------------------------------------------
+# Exception reports
+# ------------------------------------------------------------------------------
+
+EXCEPTION_LINE = re.compile(r"^(\S+:\d+)\s+model=(kept|raised|left_out)\s+boundary_paths=(\d+)"
+                            r"\s+paths=(\d+)\s+(set_\w+\s.*)$")
+
+
+def exception_report(path):
+    """Exceptions of one view: place, model, boundary paths, paths, command."""
+    text = read_text(path)
+    found = []
+    total = None
+    for number, line in enumerate(text.splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        match = EXCEPTION_LINE.match(line)
+        if match:
+            place, model, boundary, paths, command = match.groups()
+            found.append((place, model, int(boundary), int(paths), command.strip()))
+            continue
+        match = re.fullmatch(r"exceptions (\d+)", line.strip())
+        if match and total is None:
+            total = int(match.group(1))
+            continue
+        raise ReadError(f"{path}:{number}: line not read: {line.strip()}")
+    if total is None:
+        raise ReadError(f"{path}: no closing exceptions count")
+    if total != len(found):
+        raise ReadError(f"{path}: {len(found)} exceptions listed, {total} counted")
+    return found
+
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
@@ -252,14 +301,26 @@ def main():
                         help="inputs that the constraints hold constant")
     parser.add_argument("--no-hold", nargs="*", default=[],
                         help="inputs that the constraints give no hold check")
+    parser.add_argument("--mode", choices=("func", "shift"), default="func",
+                        help="views of the functional or the shift constraints")
+    parser.add_argument("--timed", default=None,
+                        help="regular expression of the inputs that need setup and hold checks "
+                        "(default: every connected input)")
+    parser.add_argument("--exceptions", action="store_true",
+                        help="read the exception report of each view")
+    parser.add_argument("--scan-in", default=r"scan_in\[\d+\]", help="regular expression of the scan inputs")
+    parser.add_argument("--scan-out", default=r"scan_out\[\d+\]", help="regular expression of the scan outputs")
     args = parser.parse_args()
+    stem = args.top if args.mode == "func" else f"{args.top}_{args.mode}"
 
     failures = []
     try:
         ports, used = netlist_ports(args.netlist, args.top)
         width, height = die_size(args.def_file)
         (lef_width, lef_height), lef_pins, lef_uses = lef_macro(f"{args.views}/{args.top}.lef", args.top)
-        libs = {corner: liberty_cell(f"{args.views}/{args.top}_{corner}.lib", args.top) for corner in CORNERS}
+        libs = {corner: liberty_cell(f"{args.views}/{stem}_{corner}.lib", args.top) for corner in CORNERS}
+        reports = {corner: exception_report(f"{args.views}/{stem}_{corner}.exceptions.txt")
+                   for corner in CORNERS} if args.exceptions else {}
     except ReadError as error:
         print(f"ERROR {error}")
         return 2
@@ -282,15 +343,22 @@ def main():
     inputs_timed = [name for name, direction in ports.items()
                     if direction == "input" and name in used
                     and name not in args.clocks and name not in args.constant]
+    if args.timed is not None:
+        inputs_timed = [name for name in inputs_timed if re.fullmatch(args.timed, name)]
+        if not inputs_timed:
+            print(f"ERROR no connected input matches --timed {args.timed}")
+            return 2
     inputs_held = [name for name in inputs_timed if name not in args.no_hold]
+    scan_inputs = [name for name in ports if ports[name] == "input" and re.fullmatch(args.scan_in, name)]
+    scan_outputs = [name for name in ports if ports[name] == "output" and re.fullmatch(args.scan_out, name)]
     outputs = [name for name, direction in ports.items() if direction == "output"]
     print(f"netlist  {len(ports)} ports; inputs connected to nothing, not timed: {', '.join(unloaded) or 'none'}")
     delays = {}
     for corner in CORNERS:
         library, pins, min_periods = libs[corner]
-        label = f"Liberty {corner}"
-        if library != f"{args.top}_{corner}":
-            failures.append(f"{label}: library named {library}, not {args.top}_{corner}")
+        label = f"Liberty {corner}" if args.mode == "func" else f"Liberty {args.mode} {corner}"
+        if library != f"{stem}_{corner}":
+            failures.append(f"{label}: library named {library}, not {stem}_{corner}")
         compare_pins(label, {name: pin["direction"] for name, pin in pins.items()}, ports, failures)
         no_arc = [name for name in outputs if name in pins and late_clock_to_output(pins[name], args.clocks) is None]
         if no_arc:
@@ -301,6 +369,10 @@ def main():
             failures.append(f"{label}: {len(no_setup)} inputs without a setup check, first {no_setup[:3]}")
         if no_hold:
             failures.append(f"{label}: {len(no_hold)} inputs without a hold check, first {no_hold[:3]}")
+        removed = [name for name in args.no_hold if name in pins and has_check(pins[name], args.clocks, "hold_rising")]
+        if removed:
+            failures.append(f"{label}: {len(removed)} inputs with a hold check that the constraints remove, "
+                            f"first {removed[:3]}")
         over = [p for p in min_periods if p > args.period]
         if over:
             failures.append(f"{label}: minimum period {max(over)} ps over the {args.period} ps clock")
@@ -310,6 +382,34 @@ def main():
         print(f"{label:8} {library}: {len(pins)} pins, {len(delays[corner])} clock-to-output arcs, "
               f"median {median:.1f} ps, {len(inputs_timed) - len(no_setup)} setup and "
               f"{len(inputs_held) - len(no_hold)} hold checks")
+
+        # Scan ports for the integration notes, clock by clock
+        constraints = ("rise_constraint", "fall_constraint")
+        delays_out = ("cell_rise", "cell_fall")
+        for clock in args.clocks:
+            setups = [v for name in scan_inputs if name in pins
+                      for v in first_entries(pins[name], [clock], ("setup_rising",), constraints)]
+            holds = [v for name in scan_inputs if name in pins
+                     for v in first_entries(pins[name], [clock], ("hold_rising",), constraints)]
+            early = [v for name in scan_outputs if name in pins
+                     for v in first_entries(pins[name], [clock], ("rising_edge",), delays_out, True)]
+            late = [v for name in scan_outputs if name in pins
+                    for v in first_entries(pins[name], [clock], ("rising_edge",), delays_out, False)]
+            if not (setups or holds or early or late):
+                continue
+            if not (setups and holds and late):
+                failures.append(f"{label}: scan ports of {clock} without setup, hold or clock-to-output tables")
+                continue
+            print(f"{'':8} {clock:8} scan_in setup worst {max(setups):7.1f} ps, hold worst {max(holds):7.1f} ps; "
+                  f"scan_out clock to output {min(early or late):6.1f} to {max(late):6.1f} ps")
+
+        # Path exceptions
+        if args.exceptions:
+            for place, model, boundary, paths, command in reports[corner]:
+                print(f"{'':8} {place:14} model {model:9} {boundary:5d} boundary of {paths:5d} paths  {command}")
+                if model == "left_out" and boundary:
+                    failures.append(f"{label}: {boundary} boundary paths through {place} ({command}), "
+                                    "which the model leaves out")
 
     # Corner order
     medians = [statistics.median(delays[c].values()) if delays[c] else None for c in CORNERS]
