@@ -24,7 +24,7 @@ export BUILD_DIR    := $(BUILD)
 LAYOUT_ENV := RS_SCAN_FREE=1 LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 .DELETE_ON_ERROR:
-.PHONY: all stack synth floorplan pdn place cts route final gds gds-check vt-check clock-check scan-shift reset-check reset-sweep power-sources own-checks signoff report stage-check floorplan-check views views-check worst-paths hold-compare hold-cells picture early prove bench cover model ci clean FORCE
+.PHONY: all stack synth floorplan pdn place cts route final gds gds-check vt-check clock-check scan-shift reset-check reset-sweep power-sources own-checks signoff report stage-check floorplan-check views view-files views-check views-sta timing-libs worst-paths hold-compare hold-cells picture early prove bench cover model ci clean FORCE
 
 all: place
 
@@ -242,24 +242,89 @@ reset-sweep:
 power-sources: $(call stage_def,pdn)
 	cmp $(BUILD)/pdn/power_sources.toml signoff/power_sources.toml
 
-# Hand-off views of the final layout: the LEF abstract and one Liberty view
-# a corner, each written in a session of its own, with the final netlist,
-# parasitics, GDS and constraints beside them
+# Hand-off views of the final layout, each depending only on the view folder
+# and the installed kit. Logs and the session copies of the constraints go to
+# VIEWS_WORK, and the bad inputs of the checks to VIEWS_BAD.
 VIEWS_DIR    := $(BUILD)/views
+VIEWS_WORK   := $(BUILD)/views_work
+VIEWS_BAD    := $(BUILD)/views_bad
 VIEW_CORNERS := SS TT FF
-VIEW_FILES   := $(VIEWS_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+VIEW_MODES   := func shift
+VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_shift_$(corner).lib)
+VIEW_SDCS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).sdc))
+VIEW_SPEF    := $(VIEWS_DIR)/$(TOP).spef
 CORE_PERIOD  := $(shell sed -n 's/^create_clock -name core_clk -period \([0-9.]*\) .*/\1/p' constraints/func.sdc)
+SHIFT_PERIOD := $(shell sed -n 's/^create_clock -name core_clk -period \([0-9.]*\) .*/\1/p' constraints/shift.sdc)
+RELEASE      := $(shell cat VERSION)
+VIEWS_RUN    ?= unnumbered
 
-$(VIEWS_DIR)/$(TOP).lef: $(call stage_def,final) flow/views.tcl flow/settings.tcl
-	mkdir -p $(VIEWS_DIR)
-	VIEW=lef VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT) -log $(VIEWS_DIR)/lef.log flow/views.tcl
+# Sequential cells for the timer: the kit's clock gate has a when condition on
+# its clock arc, under which OpenSTA passes no rising edge through a gate whose
+# SE is held at 1, as shift mode holds it
+TIMING_LIB_DIR    := $(PLATFORM)/lib/timing
+TIMING_LIB_INPUTS := flow/stack/derive_timing_libs.tcl \
+  $(foreach flavour,LVT SLVT,$(foreach corner,$(VIEW_CORNERS),$(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_*.lib)))
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(call stage_def,final) flow/views.tcl flow/settings.tcl constraints/func.sdc
-	mkdir -p $(VIEWS_DIR)
-	VIEW=$* VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT) -log $(VIEWS_DIR)/$*.log flow/views.tcl
+timing-libs: $(TIMING_LIB_DIR)/TIMING_MANIFEST.txt
 
-views: $(VIEW_FILES) $(GDS)
-	cp $(FINAL_NETLIST) $(FINAL_SPEF) $(GDS) constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
+$(TIMING_LIB_DIR)/TIMING_MANIFEST.txt: $(TIMING_LIB_INPUTS)
+	tclsh flow/stack/derive_timing_libs.tcl $(KIT) $(TIMING_LIB_DIR)
+
+# LEF abstract, with the supplies on the M7 straps alone
+$(VIEWS_DIR)/$(TOP).lef: $(call stage_def,final) flow/views.tcl flow/abstract.tcl flow/settings.tcl
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	VIEW=lef VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) $(LAYOUT) -log $(VIEWS_WORK)/lef.log flow/views.tcl
+
+# OpenRCX parasitics, as sign-off extracts them. The router's own extraction
+# gives short nets more capacitance, so this step runs in openroad.
+$(VIEW_SPEF): $(call stage_def,final) flow/extract_rcx.tcl flow/settings.tcl
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	RCX_DEF=$(call stage_def,final) RCX_SPEF=$@ openroad -threads 4 -no_splash -exit \
+	  -log $(VIEWS_WORK)/rcx.log flow/extract_rcx.tcl
+
+# Flat SDC of each mode and corner, with the port references that the
+# constraints' helper picks in a session set up as sign-off's. The router's
+# timer puts the mean arrival 0.01 ps away from sign-off's, enough to pick
+# another register, so this step runs in openroad on the DEF.
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEW_SPEF) $(call stage_def,final) $(TIMING_LIB_DIR)/TIMING_MANIFEST.txt \
+  flow/handoff_sdc.tcl flow/flatten_sdc.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
+	HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) VIEWS_DIR=$(VIEWS_DIR) \
+	  TIMING_LIB_DIR=$(TIMING_LIB_DIR) openroad -threads 4 -no_splash -exit \
+	  -log $(VIEWS_WORK)/handoff_$*.log flow/handoff_sdc.tcl
+
+# Timing model of each mode and corner, each written in a session of its own
+# with that corner's libraries alone, from the flat SDC without its driving
+# cell, which would add the driver's delay into every arc
+VIEW_LIB_INPUTS := $(call stage_def,final) $(VIEW_SPEF) $(TIMING_LIB_DIR)/TIMING_MANIFEST.txt flow/views.tcl flow/settings.tcl
+
+$(VIEWS_DIR)/$(TOP)_shift_%.lib: $(VIEW_LIB_INPUTS) $(VIEWS_DIR)/$(TOP)_shift_%.sdc
+	VIEW=$* VIEW_MODE=shift VIEW_SDC=$(VIEWS_DIR)/$(TOP)_shift_$*.sdc VIEW_SPEF=$(VIEW_SPEF) TIMING_LIB_DIR=$(TIMING_LIB_DIR) \
+	  VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) $(LAYOUT) -log $(VIEWS_WORK)/shift_$*.log flow/views.tcl
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEW_LIB_INPUTS) $(VIEWS_DIR)/$(TOP)_func_%.sdc
+	VIEW=$* VIEW_MODE=func VIEW_SDC=$(VIEWS_DIR)/$(TOP)_func_$*.sdc VIEW_SPEF=$(VIEW_SPEF) TIMING_LIB_DIR=$(TIMING_LIB_DIR) \
+	  VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) $(LAYOUT) -log $(VIEWS_WORK)/func_$*.log flow/views.tcl
+
+# The folder: views, three sessions at a time, netlist, GDS, chains, bumps
+# and the stack scripts with their manifests, and last the manifest of the
+# folder
+VIEW_TOOLS := --tool "synthesis=$(SYNTH_VERSION)" --tool "layout=$(LAYOUT_VERSION)" --tool "simulation=$(SIM_VERSION)" \
+  --tool "equivalence=$(PROVE_VERSION)" --tool "OpenROAD=openroad -version" --tool "OpenSTA=sta -version" \
+  --tool "KLayout=klayout -v" --tool "sign-off=signoff --version"
+
+VIEWS_JOBS := 3
+
+view-files: $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEW_SDCS)
+
+views: $(GDS)
+	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) view-files
+	cp $(FINAL_NETLIST) $(GDS) $(VIEWS_DIR)/
+	cp $(CHECK_CHAINS) $(VIEWS_DIR)/$(TOP).scan
+	cp $(BUILD)/pdn/bumps.txt $(VIEWS_DIR)/bumps.txt
+	mkdir -p $(VIEWS_DIR)/stack
+	cp flow/stack/derive_stack.tcl flow/stack/derive_timing_libs.tcl $(PLATFORM)/STACK_MANIFEST.txt \
+	  $(TIMING_LIB_DIR)/TIMING_MANIFEST.txt $(VIEWS_DIR)/stack/
+	python3 flow/manifest.py write $(VIEWS_DIR) --release $(RELEASE) --run $(VIEWS_RUN) --kit $(KIT) $(VIEW_TOOLS)
 
 # The worst sign-off endpoints of each mode and corner, with their paths
 # timed again from sign-off's own inputs and their slacks held to its figures
@@ -285,19 +350,98 @@ worst-paths: flow/worst_paths.tcl flow/worst_paths.py
 	    --def $(call stage_def,final) --lef $(WORST_LEFS); \
 	done > $(WORST_DIR)/worst_paths.rst
 
-# The views against the final netlist and DEF and against each other; a set
-# with a renamed pin and the slow view standing for the fast one must fail
+# The views against the final netlist and DEF and against each other, the
+# flat SDCs, the stack script run alone and the folder's manifest. Each must
+# fail on its bad inputs: a renamed pin, the slow view standing for the fast
+# one and a boundary path through an exception that the model leaves out, in
+# each mode; a supply strap on M6, a renamed macro and a GDS of another top
+# cell; SDCs with Tcl in them or a clock missing; a stack script that cuts
+# another layer; and a changed file under the manifest.
+VIEW_CHECK     = python3 flow/check_views.py --netlist $(FINAL_NETLIST) --def $(call stage_def,final) \
+  --constant scan_en --no-hold core_rst_n ref_rst_n --exceptions
+SHIFT_CHECK    = --mode shift --period $(SHIFT_PERIOD) --timed 'scan_in\[[0-9]+\]'
+ABSTRACT_CHECK = python3 flow/check_abstract.py --def $(call stage_def,final) --netlist $(FINAL_NETLIST)
+SDC_LINT       = python3 flow/handoff_sta.py --clocks core_clk ref_clk --lint
+
 views-check: views
-	python3 flow/check_views.py $(VIEWS_DIR) --netlist $(FINAL_NETLIST) --def $(call stage_def,final) \
-	  --period $(CORE_PERIOD) --constant scan_en --no-hold core_rst_n ref_rst_n
-	rm -rf $(VIEWS_DIR)/bad && mkdir -p $(VIEWS_DIR)/bad
-	cp $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_SS.lib $(VIEWS_DIR)/bad/
-	sed 's/$(TOP)_SS/$(TOP)_FF/' $(VIEWS_DIR)/$(TOP)_SS.lib > $(VIEWS_DIR)/bad/$(TOP)_FF.lib
-	sed 's/pin("egress_data\[511\]")/pin("egress_datx[511]")/' $(VIEWS_DIR)/$(TOP)_TT.lib > $(VIEWS_DIR)/bad/$(TOP)_TT.lib
-	! python3 flow/check_views.py $(VIEWS_DIR)/bad --netlist $(FINAL_NETLIST) --def $(call stage_def,final) \
-	  --period $(CORE_PERIOD) --constant scan_en --no-hold core_rst_n ref_rst_n > $(VIEWS_DIR)/views_check_bad.txt
-	grep -q "^FAIL  Liberty TT: 1 ports of the netlist missing" $(VIEWS_DIR)/views_check_bad.txt
-	grep -q "^FAIL  corners: median clock-to-output" $(VIEWS_DIR)/views_check_bad.txt
+	rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)/func $(VIEWS_BAD)/shift $(VIEWS_BAD)/report $(VIEWS_BAD)/stack $(VIEWS_BAD)/manifest
+	$(VIEW_CHECK) $(VIEWS_DIR) --period $(CORE_PERIOD)
+	$(VIEW_CHECK) $(VIEWS_DIR) $(SHIFT_CHECK)
+	cp $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_SS.lib $(VIEWS_DIR)/*.exceptions.txt $(VIEWS_BAD)/func/
+	sed 's/$(TOP)_SS/$(TOP)_FF/' $(VIEWS_DIR)/$(TOP)_SS.lib > $(VIEWS_BAD)/func/$(TOP)_FF.lib
+	sed 's/pin("egress_data\[511\]")/pin("egress_datx[511]")/' $(VIEWS_DIR)/$(TOP)_TT.lib > $(VIEWS_BAD)/func/$(TOP)_TT.lib
+	sed '/model=left_out.*set_max_delay/s/boundary_paths=0 /boundary_paths=1 /' $(VIEWS_DIR)/$(TOP)_SS.exceptions.txt \
+	  > $(VIEWS_BAD)/func/$(TOP)_SS.exceptions.txt
+	! $(VIEW_CHECK) $(VIEWS_BAD)/func --period $(CORE_PERIOD) > $(VIEWS_BAD)/func/check.txt
+	grep -q "^FAIL  Liberty TT: 1 ports of the netlist missing" $(VIEWS_BAD)/func/check.txt
+	grep -q "^FAIL  corners: median clock-to-output" $(VIEWS_BAD)/func/check.txt
+	grep -q "^FAIL  Liberty SS: 1 boundary paths through $(TOP)_func_SS.sdc:" $(VIEWS_BAD)/func/check.txt
+	cp $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_shift_SS.lib $(VIEWS_DIR)/*.exceptions.txt $(VIEWS_BAD)/shift/
+	sed 's/$(TOP)_shift_SS/$(TOP)_shift_FF/' $(VIEWS_DIR)/$(TOP)_shift_SS.lib > $(VIEWS_BAD)/shift/$(TOP)_shift_FF.lib
+	sed 's/pin("scan_in\[7\]")/pin("scan_ix[7]")/' $(VIEWS_DIR)/$(TOP)_shift_TT.lib > $(VIEWS_BAD)/shift/$(TOP)_shift_TT.lib
+	sed 's/model=raised /model=left_out /' $(VIEWS_DIR)/$(TOP)_shift_TT.exceptions.txt > $(VIEWS_BAD)/shift/$(TOP)_shift_TT.exceptions.txt
+	! $(VIEW_CHECK) $(VIEWS_BAD)/shift $(SHIFT_CHECK) > $(VIEWS_BAD)/shift/check.txt
+	grep -q "^FAIL  Liberty shift TT: 1 ports of the netlist missing" $(VIEWS_BAD)/shift/check.txt
+	grep -q "^FAIL  corners: median clock-to-output" $(VIEWS_BAD)/shift/check.txt
+	grep -q "^FAIL  Liberty shift TT: 2 boundary paths through $(TOP)_shift_TT.sdc:" $(VIEWS_BAD)/shift/check.txt
+	cp $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_shift_*.lib $(VIEWS_DIR)/*.exceptions.txt $(VIEWS_BAD)/report/
+	head -3 $(VIEWS_DIR)/$(TOP)_shift_FF.exceptions.txt > $(VIEWS_BAD)/report/$(TOP)_shift_FF.exceptions.txt
+	! $(VIEW_CHECK) $(VIEWS_BAD)/report $(SHIFT_CHECK) > $(VIEWS_BAD)/report/check.txt
+	grep -q "^ERROR .*$(TOP)_shift_FF.exceptions.txt: no closing exceptions count" $(VIEWS_BAD)/report/check.txt
+	$(ABSTRACT_CHECK) --gds $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef
+	sed '/^  PIN VDD$$/,/^  END VDD$$/{/^ *RECT /{s/^/      LAYER M6 ;\n/;n;s/^/      LAYER M7 ;\n/;:a;n;ba}}' \
+	  $(VIEWS_DIR)/$(TOP).lef > $(VIEWS_BAD)/$(TOP)_m6.lef
+	sed 's/^MACRO $(TOP)$$/MACRO $(TOP)_block/; s/^END $(TOP)$$/END $(TOP)_block/' \
+	  $(VIEWS_DIR)/$(TOP).lef > $(VIEWS_BAD)/$(TOP)_renamed.lef
+	python3 -c "import sys, klayout.db as db; layout = db.Layout(); layout.create_cell(sys.argv[2]); layout.write(sys.argv[1])" \
+	  $(VIEWS_BAD)/other_top.gds $(TOP)_chip
+	! $(ABSTRACT_CHECK) --gds $(VIEWS_DIR)/$(TOP).gds $(VIEWS_BAD)/$(TOP)_m6.lef > $(VIEWS_BAD)/abstract_m6.txt
+	grep -q "^FAIL  supply VDD: [0-9]* shapes, 1 off M7" $(VIEWS_BAD)/abstract_m6.txt
+	grep -q "^FAIL  supply VDD: [0-9]* M7 shapes in the DEF, 1 missing" $(VIEWS_BAD)/abstract_m6.txt
+	! $(ABSTRACT_CHECK) --gds $(VIEWS_DIR)/$(TOP).gds $(VIEWS_BAD)/$(TOP)_renamed.lef > $(VIEWS_BAD)/abstract_renamed.txt
+	grep -q "^FAIL  macro: LEF macros \['$(TOP)_block'\]" $(VIEWS_BAD)/abstract_renamed.txt
+	! $(ABSTRACT_CHECK) --gds $(VIEWS_BAD)/other_top.gds $(VIEWS_DIR)/$(TOP).lef > $(VIEWS_BAD)/abstract_gds.txt
+	grep -q "^FAIL  macro: .*GDS top cells \['$(TOP)_chip'\]" $(VIEWS_BAD)/abstract_gds.txt
+	$(SDC_LINT) $(VIEW_SDCS)
+	sed 's/-max 285 /-max [expr {300 - 15}] /' $(VIEWS_DIR)/$(TOP)_func_FF.sdc > $(VIEWS_BAD)/expr.sdc
+	! $(SDC_LINT) $(VIEWS_BAD)/expr.sdc > $(VIEWS_BAD)/lint_expr.txt
+	grep -q "Tcl command 'expr'" $(VIEWS_BAD)/lint_expr.txt
+	grep -v '^create_clock -name ref_clk ' $(VIEWS_DIR)/$(TOP)_func_FF.sdc > $(VIEWS_BAD)/no_clock.sdc
+	! $(SDC_LINT) $(VIEWS_BAD)/no_clock.sdc > $(VIEWS_BAD)/lint_clock.txt
+	grep -q "no create_clock of ref_clk" $(VIEWS_BAD)/lint_clock.txt
+	! $(SDC_LINT) constraints/func.sdc > $(VIEWS_BAD)/lint_project.txt
+	grep -q "Tcl command 'source'" $(VIEWS_BAD)/lint_project.txt
+	tclsh $(VIEWS_DIR)/stack/derive_stack.tcl $(KIT) $(VIEWS_BAD)/stack/good > $(VIEWS_BAD)/stack/good.log
+	cmp $(VIEWS_BAD)/stack/good/STACK_MANIFEST.txt $(VIEWS_DIR)/stack/STACK_MANIFEST.txt
+	tclsh $(VIEWS_DIR)/stack/derive_timing_libs.tcl $(KIT) $(VIEWS_BAD)/stack/timing > $(VIEWS_BAD)/stack/timing.log
+	cmp $(VIEWS_BAD)/stack/timing/TIMING_MANIFEST.txt $(VIEWS_DIR)/stack/TIMING_MANIFEST.txt
+	sed 's/^set cut_layers  {V7 M8 V8 M9 V9 Pad}/set cut_layers  {V6 M7 V7 M8 V8 M9 V9 Pad}/' \
+	  $(VIEWS_DIR)/stack/derive_stack.tcl > $(VIEWS_BAD)/stack/derive_stack.tcl
+	-tclsh $(VIEWS_BAD)/stack/derive_stack.tcl $(KIT) $(VIEWS_BAD)/stack/bad > $(VIEWS_BAD)/stack/bad.log 2>&1
+	! cmp -s $(VIEWS_BAD)/stack/bad/STACK_MANIFEST.txt $(VIEWS_DIR)/stack/STACK_MANIFEST.txt
+	python3 flow/manifest.py check $(VIEWS_DIR)
+	cp $(VIEWS_DIR)/bumps.txt $(VIEWS_DIR)/stack/STACK_MANIFEST.txt $(VIEWS_BAD)/manifest/
+	python3 flow/manifest.py write $(VIEWS_BAD)/manifest --release $(RELEASE) --run $(VIEWS_RUN) --kit $(KIT) \
+	  --tool "OpenSTA=sta -version" > /dev/null
+	sed -i '1s/^# net/# Net/' $(VIEWS_BAD)/manifest/bumps.txt
+	! python3 flow/manifest.py check $(VIEWS_BAD)/manifest > $(VIEWS_BAD)/manifest.txt
+	grep -q "^FAIL  bumps.txt: checksum or size differs" $(VIEWS_BAD)/manifest.txt
+
+# The flat SDCs timed again in plain OpenSTA from the view folder alone and
+# held to sign-off's slacks and constraints; a loosened budget must fail. It
+# reads the sign-off run's reports, so it runs after the sign-off command.
+VIEWS_STA     := $(BUILD)/views_sta
+HANDOFF_CHECK := python3 flow/handoff_sta.py --clocks core_clk ref_clk --signoff $(BUILD)/signoff/full \
+  --timing-libs $(TIMING_LIB_DIR)
+
+views-sta: views
+	rm -rf $(VIEWS_STA) && mkdir -p $(VIEWS_STA)/good $(VIEWS_STA)/bad
+	for file in $(TOP).v $(TOP).spef $(notdir $(VIEW_SDCS)); do ln -s $(abspath $(VIEWS_DIR))/$$file $(VIEWS_STA)/good/; done
+	ln -s $(abspath $(VIEWS_DIR))/$(TOP).v $(abspath $(VIEW_SPEF)) $(VIEWS_STA)/bad/
+	sed 's/-max 285 /-max 200 /' $(VIEWS_DIR)/$(TOP)_func_FF.sdc > $(VIEWS_STA)/bad/$(TOP)_func_FF.sdc
+	! $(HANDOFF_CHECK) $(VIEWS_STA)/bad --modes func --corners FF > $(VIEWS_STA)/bad.txt
+	grep -q "^FAIL  func FF constraints as timed" $(VIEWS_STA)/bad.txt
+	$(HANDOFF_CHECK) $(VIEWS_STA)/good > $(VIEWS_STA)/views_sta.txt; status=$$?; cat $(VIEWS_STA)/views_sta.txt; exit $$status
 
 # Hold of sign-off's 20 worst FF endpoints as the final stage's repair read
 # it, beside sign-off's figure; a list with a pin that does not exist must fail
@@ -374,6 +518,7 @@ signoff: gds
 	signoff run $(SIGNOFF) --out $(BUILD)/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || { failed=$$((failed + 1)); echo "signoff: command FAILED"; }; \
 	wait $$checks || { failed=$$((failed + 1)); echo "signoff: own checks FAILED"; }; \
 	cat $(BUILD)/own_checks.log; \
+	$(MAKE) --no-print-directory views-sta || { failed=$$((failed + 1)); echo "signoff: views-sta FAILED"; }; \
 	echo "signoff: $$failed steps failed"; \
 	test $$failed -eq 0
 
