@@ -142,7 +142,7 @@ def liberty_files(kit, timing_libs, mode, corner):
             folder = os.path.join(kit, "lib", "NLDM")
             # Shift mode needs the clock gate without its when condition
             if mode == "shift" and "_SEQ_" in name:
-                folder = timing_libs
+                folder = os.path.abspath(timing_libs)
             files.append(os.path.join(folder, name))
     files += [os.path.join(kit, "lib", "NLDM", macro) for macro in MACROS]
     return files
