@@ -286,6 +286,13 @@ core is 330.6 x 220.3 um (72,835 um2) and the die 334.9 x 224.6 um.
                                 files, egress stage, status
    ============================ ==================================================
 
+The regions guide the placement of the macros, the pins and the port
+blocks. The logic in the centre and the north strip is placed without fences,
+so the placer sets it by its connections: in the final layout the splitter
+lies in the centre, west of the lane crossbar, the tag state lies between the
+port strip and the crossbar, and the timeout sweep lies at the west end of the
+port strip. The README's picture shows each unit's cells as placed.
+
 The 256x128 macros stay upright, because their M4 pins cannot be reached on a
 rotated, horizontal edge. Each register file stands where no M3 or M5 track
 crosses its 24 nm pins, since a via dropped on such a pin breaks the spacing
