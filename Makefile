@@ -333,14 +333,14 @@ WORST_SIGNOFF := $(BUILD)/signoff/full
 WORST_SETS    := func:SS:max:10 func:FF:min:10 shift:SS:max:5 shift:FF:min:5
 WORST_LEFS    := $(addprefix $(PLATFORM)/lef/,fakeram_256x128.lef fakeregfile_128x64.lef fakeregfile_64x64.lef)
 
-worst-paths: flow/worst_paths.tcl flow/worst_paths.py
+worst-paths: flow/worst_paths.tcl flow/worst_paths.py $(TIMING_LIB_DIR)/TIMING_MANIFEST.txt
 	mkdir -p $(WORST_DIR)
 	@set -e; for set in $(WORST_SETS); do \
 	  IFS=: read mode corner side count <<< "$$set"; \
 	  name=$(WORST_DIR)/$${mode}_$${corner}_$${side}; \
 	  python3 flow/worst_paths.py select $(WORST_SIGNOFF)/timing/$$mode/$$corner/sta.tsv $$side $$count $$name.endpoints; \
 	  env -u RS_SCAN_FREE WORST_MODE=$$mode WORST_CORNER=$$corner WORST_SIDE=$$side WORST_ENDPOINTS=$$name.endpoints \
-	    WORST_REPORT=$$name.rpt SIGNOFF_DIR=$(WORST_SIGNOFF) SDC_FILE=constraints/$$mode.sdc \
+	    WORST_REPORT=$$name.rpt SIGNOFF_DIR=$(WORST_SIGNOFF) SDC_FILE=constraints/$$mode.sdc TIMING_LIB_DIR=$(TIMING_LIB_DIR) \
 	    openroad -threads 4 -no_splash -exit -log $$name.log flow/worst_paths.tcl; \
 	done
 	@set -e; for set in $(WORST_SETS); do \

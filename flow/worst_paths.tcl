@@ -6,7 +6,7 @@
 # parasitics and constraints that sign-off read there, and reports the worst
 # path to every endpoint listed in WORST_ENDPOINTS. Sign-off reads a copy of
 # the kit's SEQ libraries with the clock gates' when conditions taken out;
-# this run reads the kit's own files in their place.
+# this run reads the project's own copies of TIMING_LIB_DIR in their place.
 #
 # It runs in openroad on the database that sign-off exported from the final
 # DEF. The router's timer, on its own database of the same layout, puts some
@@ -21,6 +21,7 @@ set endpoints   [setting WORST_ENDPOINTS ""]
 set report_file [setting WORST_REPORT ""]
 set signoff_dir [setting SIGNOFF_DIR $build_dir/signoff/full]
 set kit_dir     [setting KIT_DIR $::env(FLOW_HOME)/platforms/asap7]
+set timing_dir  [setting TIMING_LIB_DIR $platform_dir/lib/timing]
 
 if {$mode ni {func shift} || $corner ni {SS TT FF} || $side ni {max min}} {
   error "WORST_MODE, WORST_CORNER and WORST_SIDE are '$mode', '$corner', '$side'"
@@ -57,6 +58,10 @@ set liberty_files {}
 foreach lib [lmap quoted $quoted_libs { string trim $quoted \" }] {
   if {[regexp {/liberty(/.*/lib/NLDM/[^/]*)$} $lib -> kit_path]} {
     set lib $kit_dir/lib/NLDM/[file tail $kit_path]
+    # The netlist has no RVT cells, so the kit's RVT file serves
+    if {[string match *_SEQ_* [file tail $lib]] && ![string match *_RVT_* [file tail $lib]]} {
+      set lib $timing_dir/[file tail $lib]
+    }
   }
   lappend liberty_files $lib
 }
