@@ -9,7 +9,7 @@ Read Splitter Integration
 The read splitter is delivered as one hard block with its own power grid, for
 a chip whose metal stack ends at M7. These notes give what the chip team
 needs to place, connect, time and test it. Every figure below comes from
-run @RUN@, the run of release @RELEASE@ (commit @COMMIT@), unless the text
+run 14, the run of release 1.0 (commit e6ed937), unless the text
 names another run.
 
 1. Views
@@ -103,7 +103,7 @@ The ``ref_clk`` reference is a flop of its reset synchronizer
 29.1 ps from the pin. ``make views-sta`` reads each flat SDC with the
 netlist and SPEF of the view folder and the kit's libraries in a plain
 OpenSTA session, which sources none of the project's scripts. In run
-@RUN@ its worst setup and hold slacks lie within @STADIFF@ ps of sign-off's
+14 its worst setup and hold slacks lie within 0.004 ps of sign-off's
 at every mode and corner, and the constraints as timed equal sign-off's line
 for line.
 
@@ -237,8 +237,8 @@ figures.
      - 336.8 to 345.8
 
 The setup and hold figures are the worst over the chains, relative to the
-clock at the block's pin. Sign-off of ``shift`` found @SHIFTSETUP@ ps of
-setup slack and @SHIFTHOLD@ ps of hold slack at the worst corners.
+clock at the block's pin. Sign-off of ``shift`` found +652.9 ps of setup
+slack at SS and +8.0 ps of hold slack at FF.
 
 6. Power
 ========
@@ -253,9 +253,9 @@ pad. The M6 and M7 straps, 0.544 um wide, take 38.5% of the tracks of each
 layer (156 on M6, 234 on M7).
 
 Sign-off's static analysis at SS, with ideal supplies at the straps under
-the pads, found a drop of @IRVDD@ on VDD and @IRVSS@ on VSS against the
-specification's 3% a rail, at @POWER@ of power on the sustained workload
-of the testbench. The memories' power, @MACRO@ of it, is taken from their
+the pads, found a drop of 2.48% (15.6 mV) on VDD and 2.70% (17.0 mV) on VSS against the
+specification's 3% a rail, at 219.6 mW of power on the sustained workload
+of the testbench. The memories' power, 163.5 mW of it, is taken from their
 Liberty views and from the specification's figures of 3.0 mW a 256x128
 memory and 1.0 mW a register file, since the kit's memories have no
 characterized power, so the drop near them is an estimate. The chip team must allow for the drop above

@@ -44,7 +44,7 @@ for the clock tree and routing. Each run has a short record in this folder.
    13    outline frozen, release run, final      +21.9    0.0        +8.0   0         0     44,848
          scripts of 365de6a
    14    release 1.0, views for the   final      +21.9    0.0        +8.0   0         0     44,848
-         hand-off, scripts of @C@
+         hand-off, scripts of e6ed937
    ===== ============================ ========== ======== ========== ====== ========= ===== ============
 
 Area is the cell and macro area: from synthesis for run 1, as placed for
