@@ -19,9 +19,9 @@ Release 1.0 (file `VERSION`) is the layout of run 14, built by `make signoff
 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release VIEWS_RUN=14` from a clean clone of
 commit e6ed937 into an empty build folder. The sign-off command ended in
 **SIGNOFF PASS** under the release bars, with 29 checks passed, five not
-applicable and its record check passed, and the project's own checks and
-the fresh timing session of the hand-off SDC passed beside it. The console
-lines are in [runs/signoff_run14.txt](runs/signoff_run14.txt) and the
+applicable and its record check passed. The project's own checks passed
+beside it, and the fresh timing session of the hand-off SDC after it. The
+console lines are in [runs/signoff_run14.txt](runs/signoff_run14.txt) and the
 record in [runs/008_release_1_0.rst](runs/008_release_1_0.rst). The
 hand-off views and how to integrate the block are in
 [doc/integration.rst](doc/integration.rst). The commits after e6ed937 change
