@@ -177,8 +177,9 @@ Both resets together act as ``core_rst_n`` alone, with ticks starting when
 output is low from the cycle that starts at the fourth ``core_clk`` edge after
 ``core_rst_n`` falls up to the one that starts at the third edge after it
 rises (interface specification, section 2.3). After a core reset the block
-issues no request for 512 ticks (512 us at a 100 MHz ``ref_clk``) unless
-software ends the hold-off (interface specification, section 2.4).
+issues no request for 512 ticks from the end of the reset (512 us at the
+100 MHz ``ref_clk``) unless software ends the hold-off (interface
+specification, section 2.4).
 
 The SDC bounds each reset's wire from the pin to its synchronizer's first
 stage to 714 ps and gives it no hold check. The chip should treat the resets

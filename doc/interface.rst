@@ -70,7 +70,8 @@ low. The chains are stitched in the layout.
 ``ref_clk`` cycles (1 us). The toggle is synchronized into ``core_clk`` by a
 two-flop synchronizer, and each change of it is one tick. Timeouts and the
 reset hold-off count ticks, so they scale with the ``ref_clk`` period and
-with nothing else.
+with nothing else. The block is specified and timed with ``ref_clk`` at
+100 MHz.
 
 2.2 Reset lengths
 -----------------
@@ -101,8 +102,9 @@ from registers (``desc_ready`` from gates of registers), so ``desc_ready``,
 ``pcieN_req_valid``, ``pcieN_cpl_credit`` and ``pcieN_cpl_active`` are low in
 every cycle from the one that starts at the fourth edge after the fall up to
 the one that starts at the third edge after the rise, and no port accepts or
-offers a transfer then. The data, keep and ID outputs are undefined until
-their stream's first transfer. A transfer taken at the fourth edge after the fall is
+offers a transfer then. ``pcieN_cpl_active`` rises in the cycle that starts
+at the fourth edge after ``core_rst_n`` rises. The data, keep and ID outputs
+are undefined until their stream's first transfer. A transfer taken at the fourth edge after the fall is
 lost with the rest of the block's state. A completion beat that arrives
 while ``pcieN_cpl_active`` is low is ignored.
 
@@ -124,10 +126,10 @@ The resets act as follows.
 Requests issued before a core reset can still be answered after it, up to
 the host bound of section 7.4, which is 511 ticks at the largest
 ``TIMEOUT``. After every core reset, with or without a reference reset, the
-block therefore issues no request until 512 ticks have passed. During the
-hold-off every completion beat that enters the input register is dropped,
-even if the hold-off has ended when it reaches the header check, and each
-completion is counted in ``DROP_COUNT``. Descriptors
+block therefore issues no request until 512 ticks have passed since the end
+of the core reset. During the hold-off every completion beat that enters the
+input register is dropped, even if the hold-off has ended when it reaches the
+header check, and each completion is counted in ``DROP_COUNT``. Descriptors
 are accepted, reads are cut into requests and configuration packets are
 answered, but no tag is granted. Software that knows that no request can be
 outstanding (for example at power-up, with the links down) can end the
@@ -137,11 +139,13 @@ hold-off early by writing 1 to ``HOLDOFF``.
 ------------------------------
 
 Each receiver has 40 beats of completion credit. While
-``pcieN_cpl_active`` is low the controller's credit count is zero. Within 40
-cycles after ``pcieN_cpl_active`` rises the receiver sends 40 credit pulses,
-one a cycle, and afterwards one pulse for each accepted beat. The controller
-starts a completion only when it holds credit for all its beats, and then
-sends its beats in consecutive cycles, with ``pcieN_cpl_valid`` high from the
+``pcieN_cpl_active`` is low the controller's credit count is zero. When
+``pcieN_cpl_active`` falls, the controller drops the rest of any completion
+in progress and sends none of its later beats. Within 40 cycles after
+``pcieN_cpl_active`` rises the receiver sends 40 credit pulses, one a cycle,
+and afterwards one pulse for each accepted beat. The controller starts a
+completion only when it holds credit for all its beats, and then sends its
+beats in consecutive cycles, with ``pcieN_cpl_valid`` high from the
 ``sop`` beat to the ``eop`` beat. A completion with a gap, or a ``sop`` beat
 inside a completion, breaks the interface and its outcome is not specified.
 
@@ -179,11 +183,14 @@ A read descriptor asks for ``length`` bytes from host address ``address``.
 
 A read with length 0 or above 2 MB, or a read that arrives while no port is
 enabled, is finished at once. It produces no egress beat, and its done
-record, in read order, gives the cause ``BAD_LENGTH`` or ``NO_PORT``.
+record, in read order, gives the cause ``BAD_LENGTH`` or ``NO_PORT``
+(``BAD_LENGTH`` where both apply).
 A read whose last byte lies beyond address 2^64 - 1 wraps to address 0.
 
 The block holds up to 64 open reads. An open read is freed when its done
-record has been accepted. ``desc_ready`` is low while 64 reads are open.
+record enters the two-word status output stage (section 4.2), so up to 66
+reads can have been taken whose done records have not yet been accepted.
+``desc_ready`` is low while 64 reads are open.
 
 3.2 Configuration packet
 ------------------------
@@ -204,10 +211,13 @@ A configuration packet reads or writes one register.
    ============ ========== ===================================================
 
 A configuration packet waits in the intake until every earlier read has been
-cut into requests. It then takes effect and its reply is queued. Request
-size and port enables apply to the reads that follow it. Tag limits apply
-from the next grant. The timeout applies to requests sent after it takes
-effect.
+cut into requests. It holds every packet behind it in the two-word input
+stage, so ``desc_ready`` falls once that stage is full. It then takes effect
+and its reply is queued. Request size and port enables apply to the reads
+that follow it. Tag limits and ``TAG_MODE`` apply from the next grant.
+``REQUESTER_ID`` applies to requests granted after the packet takes effect,
+and a request granted before it but not yet sent may carry either value. The
+timeout applies to requests sent after it takes effect.
 
 3.3 Registers
 -------------
@@ -279,10 +289,10 @@ order among replies.
 
 Done records and replies share the stream. A reply is queued when its
 packet takes effect, and done records when reads finish, so the order of a
-reply against the done records of earlier reads is free. Back-pressure on
-the status stream stops the release of further reads once one done record
-waits. Status words leave through an output stage of two words, and a reply
-that finds the stage full waits in the intake. While it waits, the intake
+reply against any done record is free. Back-pressure on the status stream
+stops the release of further reads once one done record waits. Status words
+leave through an output stage of two words, and a reply that finds the stage
+full waits in the intake. While it waits, the intake
 still takes read descriptors, but it holds the next configuration or unknown
 packet, and every packet behind it. The descriptor stream's input stage of two
 words then fills, and ``desc_ready`` falls.
@@ -348,6 +358,11 @@ round-robin. It then picks a pool bank (tag indexes 32b to 32b + 31) by
 round-robin among banks with a free index, and takes the lowest free index of
 that bank. While a port stays eligible, at most three grants go to other
 ports before it is granted. A port's requests are granted in its queue order.
+A tag is outstanding on its port from its grant until its slot is read out,
+so a tag in quarantine does not count.
+
+After a core reset every generation is 0, and the port and pool-bank
+round-robins start at port 0 and bank 0.
 
 6.3 Request header
 ------------------
@@ -460,20 +475,26 @@ at its first beat, and its effect on the slot (count, cause, ending) takes
 place at its last beat. A completion that ends the slot in the same cycle as
 the timeout wins. Otherwise the timeout wins: the beat in the header stage in
 that cycle is still written, and the completion's later beats are dropped.
+A completion accepted at its first beat is not counted in ``DROP_COUNT``,
+even if a timeout cuts it later.
 
 7.4 Tag return and quarantine
 -----------------------------
 
-A tag returns to the pool after its slot has been read out. If the slot ended
-with bytes still remaining, whatever its cause, completions for it may still
-be in flight. The tag then stays out of the pool until ``TIMEOUT + 1`` ticks
-after the later of its read-out and its deadline (quarantine).
+A tag returns to the pool after its slot has been read out. Read-out is the
+release unit's read of the slot from the reassembly buffer, which runs ahead
+of the egress. At most 11 chunks can have been read whose egress beats have
+not yet been accepted. If the slot ended with bytes still remaining, whatever
+its cause, completions for it may still be in flight. The tag then stays out
+of the pool until ``TIMEOUT + 1`` ticks after the later of its read-out and
+its deadline (quarantine).
 
 The host must answer a request within ``2 x TIMEOUT + 1`` ticks of its
 header (the host bound). Within that bound a late completion always finds
 its tag in quarantine, or its slot ended, and is dropped and counted. A
 completion later than the bound can still be dropped by the generation
-check, but this is not guaranteed.
+check, but this is not guaranteed. ``TIMEOUT`` here is the one in force when
+the request's header was accepted, as for its deadline.
 
 7.5 Write latency
 -----------------
@@ -526,11 +547,12 @@ resource.
                                      written. Once 128 requests are held, cutting stops,
                                      then the intake fills and ``desc_ready`` falls.
    Back-pressure on status           As in 4.2.
-   All ports disabled                Later reads end at once with ``NO_PORT``. Queued
+   All ports disabled                Later reads end at once with ``NO_PORT``, or with
+                                     ``BAD_LENGTH`` where both apply (3.1). Queued
                                      requests still issue (6.1).
    Port disabled, requests queued    The queued requests are granted and issued (6.1).
-   Tag limit reached                 The port is not eligible until one of its tags returns.
-                                     Other ports go on.
+   Tag limit reached                 The port is not eligible until one of its slots is read
+                                     out (6.2). Other ports go on.
    Tag limit lowered below the       No tag is taken back. The port is not eligible until its
    outstanding count                 count falls below the new limit.
    Pool empty                        No grant. Grants resume as tags return, round-robin.

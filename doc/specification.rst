@@ -86,6 +86,7 @@ records.
 The bank count ``BANKS`` is 16. Eight banks would cap the block near 40 bytes
 a cycle, below the 45 needed, so 8 is used only if the 16-bank design cannot
 be signed off on the sign-off machine (about 110,000 synthesized cells).
+With ``BANKS`` = 8 the sustained run returns at least 40 bytes a cycle.
 
 4. Memories
 ===========
@@ -182,9 +183,14 @@ waits through three grants of other ports.
 Each port is granted in its own request order, and the release order queue
 records the port of every request. The release unit follows that queue, so
 reads leave in descriptor order and each read in address order. A tag returns
-to the pool after its slot has been read out. The queue holds 128 entries,
-one for each request from its cutting until its slot is read out, which
-bounds how far later requests run ahead of the oldest one.
+to the pool after its slot has been read out, that is, once the release unit
+has read the slot's last chunk from the banks. This read runs at most 11
+chunks ahead of the accepted egress beats. Each lane reserves an entry of its
+8-word return buffer for every word it reads and frees it when the word is
+taken into a beat, and the beat register and the two registers of the egress
+stage hold 3 more beats. The queue holds 128 entries, one for each request
+from its cutting until its slot is read out, which bounds how far later
+requests run ahead of the oldest one.
 
 7. Configuration, timeouts and errors
 =====================================
@@ -198,10 +204,10 @@ seen every 128 cycles (91 ns). Errors mark the slot, the read is still
 released in order with ``egress_error`` on the beats of that slot, and the
 done record gives the first cause.
 
-After every core reset the block issues no request for 512 ticks, longer
-than the host bound at the longest programmable timeout (2 x 255 + 1 ticks),
-because requests issued before the reset can still be answered. Completions that arrive meanwhile are dropped
-and counted.
+After every core reset the block issues no request for 512 ticks from the
+end of the reset, longer than the host bound at the longest programmable
+timeout (2 x 255 + 1 ticks), because requests issued before the reset can
+still be answered. Completions that arrive meanwhile are dropped and counted.
 
 8. Clocks, resets and test
 ==========================
