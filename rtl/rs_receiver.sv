@@ -126,7 +126,6 @@ module rs_receiver
   logic        in_length_ok;
   logic [3:0]  in_status_cause;
   logic [5:0]  in_last_beat;
-  logic [5:0]  in_words;
 
   // Completion header fields
   assign in_format        = in_data[31:29];
@@ -164,7 +163,6 @@ module rs_receiver
 
   // Last beat index and host words of the payload
   assign in_last_beat = 6'((9'(in_length[7:0]) + 9'd2) >> 2);
-  assign in_words     = 6'((9'(in_length[7:0]) + 9'(in_lower_address[3:2]) + 9'd3) >> 2);
 
   // Header register, loaded by each first beat
   logic [6:0]  head_tag;
@@ -213,7 +211,6 @@ module rs_receiver
       head_take          <= in_leaves ? in_room[9:0] : in_byte_count[9:0];
       head_last_part     <= !in_leaves;
       head_last_beat     <= in_last_beat;
-      head_words         <= in_words;
       head_shift         <= ~in_lower_address[3:2];
       head_same_ahead    <= (in_tag == head_tag);
       head_same_current  <= (in_tag == current_tag);
@@ -375,6 +372,10 @@ module rs_receiver
   assign head_killed = to_valid && (to_tag == head_tag);
   assign head_offset = started_now ? {chunk_now, 6'd0} : context_offset;
   assign head_end    = {1'b0, head_offset} + head_take;
+
+  // Words of the bytes taken, not of the Length, so that the DWs past them
+  // are never written
+  assign head_words  = 6'((11'(head_lower_address[3:0]) + 11'(head_take) + 11'd15) >> 4);
 
   // Word slots: slot s holds the tail of beat s-1 and the head of beat s,
   // and the last slot follows the last beat by one cycle. A timeout of the
@@ -550,6 +551,7 @@ module rs_receiver
   logic [6:0] check_dword;
   logic [9:0] check_end;
   logic [9:0] beat_end;
+  logic [10:0] beat_start;
   logic [9:0] last_end;
 
   always_ff @(posedge clk) begin
@@ -565,7 +567,9 @@ module rs_receiver
   assign last_end    = (beat_end < bound_end) ? beat_end : bound_end;
   assign bound_word  = 5'(({1'b0, last_end} - 11'd1) >> 4);
   assign bound_tag   = beat_sop ? head_tag : current_tag;
+  assign beat_start    = {2'b00, bound_dword, 2'b00} + {1'b0, beat_index, 4'd0} - 11'd12;
   assign bound_payload = beat_valid && (beat_index <= head_last_beat)
+                      && (beat_sop || (beat_start < {1'b0, bound_end}))
                       && (beat_sop ? (head_write && !head_killed)
                                    : (current_write && !current_cut));
 
