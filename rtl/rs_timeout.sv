@@ -87,14 +87,21 @@ module rs_timeout
     end
   end
 
-  // Time written by every event
+  // Times written by the events
   // Sends, returns and sweep results all reach the tag state one cycle after
-  // they happen, so the time is taken from that cycle too, with TIMEOUT as it
-  // was then.
+  // they happen, so each time is taken from that cycle too. A send takes
+  // TIMEOUT as it was then and keeps it with the tag, and both quarantine
+  // times take the tag's own TIMEOUT, whatever was written since.
   logic [TIME_W-1:0] deadline_next;
+  logic [7:0]        timeout_before;
+  logic [7:0]        tag_timeout [TAGS];
+  logic [TIME_W-1:0] return_time;
+  logic [TIME_W-1:0] expire_time;
 
   always_ff @(posedge clk) begin
-    deadline_next <= now + TIME_W'(timeout) + 1'b1;
+    deadline_next  <= now + TIME_W'(timeout) + 1'b1;
+    timeout_before <= timeout;
+    return_time    <= now + TIME_W'(tag_timeout[ret_tag]) + 1'b1;
   end
 
   // Registered return
@@ -154,6 +161,7 @@ module rs_timeout
 
   for (genvar t = 0; t < TAGS; t++) begin : g_deadline
     logic deadline_clock;
+    logic timeout_clock;
 
     rs_clock_gate u_gate (
       .clk     (clk),
@@ -162,13 +170,32 @@ module rs_timeout
       .gclk    (deadline_clock)
     );
 
+    rs_clock_gate u_timeout_gate (
+      .clk     (clk),
+      .enable  (sent_hit[t]),
+      .test_en (test_en),
+      .gclk    (timeout_clock)
+    );
+
     logic [TIME_W-1:0] value;
+    logic [7:0]        kept_timeout;
 
     always_ff @(posedge deadline_clock) begin
-      value <= deadline_next;
+      if (sent_hit[t]) begin
+        value <= deadline_next;
+      end else if (quarantine_hit[t]) begin
+        value <= return_time;
+      end else begin
+        value <= expire_time;
+      end
     end
 
-    assign deadline[t] = value;
+    always_ff @(posedge timeout_clock) begin
+      kept_timeout <= timeout_before;
+    end
+
+    assign deadline[t]    = value;
+    assign tag_timeout[t] = kept_timeout;
   end
 
   always_ff @(posedge clk) begin
@@ -191,6 +218,7 @@ module rs_timeout
   logic              check_armed;
   logic              check_quarantined;
   logic [TIME_W-1:0] check_deadline;
+  logic [7:0]        check_timeout;
   logic              check_cancel;
   logic              touched_now;
   logic [TIME_W-1:0] elapsed;
@@ -222,6 +250,10 @@ module rs_timeout
     end
   end
 
+  always_ff @(posedge clk) begin
+    expire_time <= now + TIME_W'(check_timeout) + 1'b1;
+  end
+
   assign to_tag      = expire_tag;
   assign release_tag = expire_tag;
 
@@ -229,6 +261,7 @@ module rs_timeout
     check_armed       <= armed[sweep_index];
     check_quarantined <= quarantined[sweep_index];
     check_deadline    <= deadline[sweep_index];
+    check_timeout     <= tag_timeout[sweep_index];
     check_cancel      <= (returned_quarantine || returned_free) && returned_tag == sweep_index;
   end
 
@@ -239,17 +272,15 @@ module rs_timeout
 
   // Reference for the quarantine check, kept apart from the state above
   // A quarantined tag may be freed once the later of its read-out tick and
-  // its deadline, plus TIMEOUT + 1 at the read-out, has been reached. A write
-  // of TIMEOUT while the tag is held leaves it unchecked, because the hold
-  // then uses the value in force when its deadline passes.
+  // its deadline, plus its own TIMEOUT + 1 from its send, has been reached.
   localparam int REFERENCE_W = 16;
 
   logic [TAGS-1:0]               reference_held;
-  logic [TAGS-1:0]               reference_retimed;
   logic [REFERENCE_W-TIME_W-1:0] reference_epoch;
   logic [REFERENCE_W-1:0]        reference_now;
   logic [REFERENCE_W-1:0]        reference_now_before;
   logic [7:0]                    reference_timeout;
+  logic [7:0]                    reference_sent_timeout [TAGS];
   logic [REFERENCE_W-1:0]        reference_deadline [TAGS];
   logic [REFERENCE_W-1:0]        reference_free_at [TAGS];
   logic [REFERENCE_W-1:0]        reference_later;
@@ -263,7 +294,6 @@ module rs_timeout
   always_ff @(posedge clk) begin
     if (rst) begin
       reference_held       <= '0;
-      reference_retimed    <= '0;
       reference_epoch      <= '0;
       reference_now_before <= '0;
     end else begin
@@ -277,11 +307,6 @@ module rs_timeout
         end else if (release_valid && release_tag == 7'(t)) begin
           reference_held[t] <= 1'b0;
         end
-        if (timeout != reference_timeout) begin
-          reference_retimed[t] <= 1'b1;
-        end else if (quarantine_hit[t]) begin
-          reference_retimed[t] <= 1'b0;
-        end
       end
     end
   end
@@ -290,16 +315,16 @@ module rs_timeout
     reference_timeout <= timeout;
     for (int t = 0; t < TAGS; t++) begin
       if (sent_hit[t]) begin
-        reference_deadline[t] <= reference_now_before + REFERENCE_W'(reference_timeout) + 1'b1;
+        reference_deadline[t]     <= reference_now_before + REFERENCE_W'(reference_timeout) + 1'b1;
+        reference_sent_timeout[t] <= reference_timeout;
       end
       if (quarantine_hit[t]) begin
-        reference_free_at[t] <= reference_later + REFERENCE_W'(reference_timeout) + 1'b1;
+        reference_free_at[t] <= reference_later + REFERENCE_W'(reference_sent_timeout[t]) + 1'b1;
       end
     end
   end
 
   a_quarantine_held : assert property (@(posedge clk) disable iff (rst)
-    release_valid |-> reference_held[release_tag] &&
-                      (reference_retimed[release_tag] || reference_wait < REFERENCE_W'(2 ** (REFERENCE_W - 1))));
+    release_valid |-> reference_held[release_tag] && reference_wait < REFERENCE_W'(2 ** (REFERENCE_W - 1)));
 
 endmodule
