@@ -85,6 +85,10 @@ module rs_control
   logic [21:0] fetch_length;
   logic [15:0] fetch_read_id;
   logic        fetch_bad_length;
+  logic [5:0]  fetch_slot;
+  logic        lookup_read;
+  logic [5:0]  lookup_slot;
+  logic [63:0] lookup_address;
   logic        read_finished;
 
   // Request queues
@@ -168,7 +172,11 @@ module rs_control
     .fetch_length     (fetch_length),
     .fetch_read_id    (fetch_read_id),
     .fetch_bad_length (fetch_bad_length),
+    .fetch_slot       (fetch_slot),
     .read_finished    (read_finished),
+    .lookup_read      (lookup_read),
+    .lookup_slot      (lookup_slot),
+    .lookup_address   (lookup_address),
     .done_accept      (done_accept)
   );
 
@@ -185,7 +193,11 @@ module rs_control
     .fetch_length     (fetch_length),
     .fetch_read_id    (fetch_read_id),
     .fetch_bad_length (fetch_bad_length),
+    .fetch_slot       (fetch_slot),
     .read_finished    (read_finished),
+    .lookup_read      (lookup_read),
+    .lookup_slot      (lookup_slot),
+    .lookup_address   (lookup_address),
     .queue_ready_next (queue_ready_next),
     .queue_address    (queue_address),
     .queue_length     (queue_length),

@@ -25,7 +25,13 @@ module rs_open_reads
   output logic [21:0] fetch_length,
   output logic [15:0] fetch_read_id,
   output logic        fetch_bad_length,
+  output logic [READ_W-1:0] fetch_slot,
   input  logic        read_finished,
+
+  // Address of an open read, one cycle after the lookup
+  input  logic        lookup_read,
+  input  logic [READ_W-1:0] lookup_slot,
+  output logic [63:0] lookup_address,
 
   // Done record accepted
   input  logic        done_accept
@@ -41,9 +47,13 @@ module rs_open_reads
   logic              fetch_read;
   logic [63:0]       info_write;
   logic [63:0]       info_read;
+  logic [63:0]       address_read;
+  logic [63:0]       address_held;
+  logic              address_fresh;
 
-  // Fetch whenever the read register is free or being taken
-  assign fetch_read = (unfetched_count != '0) && (!fetch_valid || fetch_take);
+  // Fetch whenever the read register is free or being taken, unless a lookup
+  // has the address table in this cycle
+  assign fetch_read = (unfetched_count != '0) && (!fetch_valid || fetch_take) && !lookup_read;
 
   // Occupancy
   always_comb begin
@@ -65,6 +75,7 @@ module rs_open_reads
     if (rst) begin
       write_pointer    <= '0;
       fetch_pointer    <= '0;
+      fetch_slot       <= '0;
       open_count       <= '0;
       uncut_count      <= '0;
       unfetched_count  <= '0;
@@ -83,6 +94,7 @@ module rs_open_reads
       end
       if (fetch_read) begin
         fetch_pointer <= fetch_pointer + 1'b1;
+        fetch_slot    <= fetch_pointer;
       end
       if (push_valid && !fetch_read) begin
         unfetched_count <= unfetched_count + 1'b1;
@@ -98,15 +110,34 @@ module rs_open_reads
   end
 
   // Address table
+  // A lookup overwrites the read data, so the fetched address is kept in a
+  // register from the cycle after its read.
   rs_regfile_64x64 u_address (
     .clk   (clk),
-    .read  (fetch_read),
-    .raddr (fetch_pointer),
-    .rdata (fetch_address),
+    .read  (fetch_read || lookup_read),
+    .raddr (lookup_read ? lookup_slot : fetch_pointer),
+    .rdata (address_read),
     .write (push_valid),
     .waddr (write_pointer),
     .wdata (push_address)
   );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      address_fresh <= 1'b0;
+    end else begin
+      address_fresh <= fetch_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (address_fresh) begin
+      address_held <= address_read;
+    end
+  end
+
+  assign fetch_address  = address_fresh ? address_read : address_held;
+  assign lookup_address = address_read;
 
   // Length, read identifier and length check
   assign info_write = {25'd0, push_bad_length, push_read_id, push_length};
@@ -130,5 +161,6 @@ module rs_open_reads
   a_done_known : assert property (@(posedge clk) disable iff (rst) !(done_accept && open_count == '0));
   a_cut_known  : assert property (@(posedge clk) disable iff (rst) !(read_finished && uncut_count == '0));
   a_take_valid : assert property (@(posedge clk) disable iff (rst) !(fetch_take && !fetch_valid));
+  a_lookup_open : assert property (@(posedge clk) disable iff (rst) !(lookup_read && open_count == '0));
 
 endmodule
