@@ -94,7 +94,7 @@ set_output_delay {*}$core_outside -max 360 $stream_outputs
 set_output_delay {*}$core_outside -min 0   $stream_outputs
 
 # Scan ports. The chain of the ref_clk flops is stitched to the last index.
-set ref_chain    44
+set ref_chain    53
 set core_scan_in  {scan_en}
 set core_scan_out {}
 for {set chain 0} {$chain < $ref_chain} {incr chain} {

@@ -52,7 +52,7 @@ set core_outside [at_mean_arrival core_clk]
 
 # Scan chains
 # The chain of the ref_clk flops is stitched to the last index.
-set ref_chain    44
+set ref_chain    53
 set core_scan_in  {}
 set core_scan_out {}
 for {set chain 0} {$chain < $ref_chain} {incr chain} {

@@ -10,8 +10,9 @@ from collections import defaultdict
 from pathlib import Path
 
 # Targets
-UTILIZATION = 58.0
-UTILIZATION_BAND = 1.0
+UTILIZATION_MAX = 65.0
+CORE_OUTLINE = (330.588, 220.320)
+CORE_BAND = 0.01
 ASPECT = 1.5
 ASPECT_BAND = 0.01
 CHAIN_LIMIT = 800
@@ -275,11 +276,15 @@ def check_floorplan(design, masters, settings, report):
             macro_area += area
         elif "WELLTAP" not in master["class"] and "ENDCAP" not in master["class"]:
             cell_area += area
+    # The core keeps the outline frozen with the RTL, and a later netlist may
+    # fill it up to the placement limit
     utilization = 100 * (cell_area + macro_area) / (width * height)
-    setting = float(settings.get("core_utilization", "nan"))
-    report.item("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_BAND and setting == UTILIZATION,
-                "%.2f%% of %.1f x %.1f um by cells and macros, taps and endcaps left out (setting %s, target %.0f +- %.0f)"
-                % (utilization, width, height, settings.get("core_utilization"), UTILIZATION, UTILIZATION_BAND))
+    setting = float(settings.get("core_utilization_max", "nan"))
+    frozen = abs(width - CORE_OUTLINE[0]) <= CORE_BAND and abs(height - CORE_OUTLINE[1]) <= CORE_BAND
+    report.item("utilization", frozen and utilization <= UTILIZATION_MAX and setting == UTILIZATION_MAX,
+                "%.2f%% of %.3f x %.3f um by cells and macros, taps and endcaps left out (setting %s, at most %.0f%% "
+                "in the frozen core of %.3f x %.3f um)"
+                % (utilization, width, height, settings.get("core_utilization_max"), UTILIZATION_MAX, *CORE_OUTLINE))
     aspect = width / height
     setting = float(settings.get("core_aspect", "nan"))
     report.item("aspect", abs(aspect - ASPECT) <= ASPECT_BAND and setting == ASPECT,

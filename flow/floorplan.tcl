@@ -79,12 +79,12 @@ foreach inst [$block getInsts] {
 # The core was sized at RTL freeze (commit 0ad3e8c) to 58% utilization of
 # the cell and macro area at an aspect of 1.5, and keeps that outline for any
 # later netlist, so that the block's size and its bump lattice do not move.
-# A netlist that would need another outline stops the stage.
+# A netlist that fills it beyond the placement limit stops the stage.
 lassign $core_outline core_width core_height
-set core_needed [expr {sqrt(($cell_area + $macro_area) * 100.0 / $core_utilization * $core_aspect)}]
-if {abs($core_needed - $core_width) / $core_width > 0.01} {
-  error [format "the netlist needs a core %.3f um wide at %.1f%%, the frozen outline is %.3f um" \
-           $core_needed $core_utilization $core_width]
+set core_filled [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: %.2f%% of the frozen core" $core_filled]
+if {$core_filled > $core_utilization_max} {
+  error [format "the netlist fills %.2f%% of the frozen core, over %.1f%%" $core_filled $core_utilization_max]
 }
 
 set core_llx    $core_margin

@@ -16,7 +16,7 @@ package rs_pkg;
   localparam int LANES         = 4;
   localparam int CHUNKS        = 8;
   localparam int CREDITS       = 40;
-  localparam int SCAN_CHAINS   = 45;
+  localparam int SCAN_CHAINS   = 54;
   localparam int HOLDOFF_TICKS = 512;
 
   // A word presented to the store in cycle t is in its SRAM at the edge that
