@@ -243,6 +243,7 @@ foreach regfile [instances_of fakeregfile_128x64] {
     set orient R0
   }
   place_macro -macro_name [$regfile getName] -location [list $x $core_lly] -orientation $orient
+  set regfile_span($port) [list $x [expr {$x + $width}]]
 }
 
 # Open-read files: a mirrored pair at the north edge, beside the west column
@@ -395,8 +396,16 @@ for {set index 0} {$index < $scan_count} {incr index} {
 }
 place_pin -pin_name scan_en -layer M6 -location [list 0 [expr {$core_lly + $core_height / 2}]] -force_to_die_boundary
 
+# A port's pins stay clear of the ground under its context file, whose wires
+# would otherwise have to leave sideways through the margin below it
 for {set port 0} {$port < 4} {incr port} {
   lassign $port_span($port) start end
+  lassign $regfile_span($port) file_x1 file_x2
+  if {$port < 2} {
+    set start [expr {max($start, $file_x2 + $halo_x)}]
+  } else {
+    set end [expr {min($end, $file_x1 - $halo_x)}]
+  }
   set_io_pin_constraint -pin_names [ports_matching pcie${port}_*] -region bottom:[format %.3f-%.3f $start $end]
 }
 set_io_pin_constraint \
