@@ -33,8 +33,8 @@ The table lists the make targets that check the final layout and netlist.
      - SLVT at most 28% of the cells with logic
      - ``tests/cases/check_vt_bad.def`` (30%)
    * - ``floorplan-check``
-     - 3:2 outline, 58% utilization, pin sides and order, macros, chains,
-       layers
+     - frozen 3:2 outline filled to at most 65%, pin sides and order,
+       macros, chains, layers
      - ``tests/cases/check_floorplan_bad.def``
    * - ``clock-check``
      - core_clk insertion at most 380 ps and skew at most 60 ps at every

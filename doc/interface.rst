@@ -52,8 +52,8 @@ sender holds valid and data until then.
    ``pcieN_cpl_credit``     out   1       one beat of credit, a pulse
    ``pcieN_cpl_active``     out   1       receiver out of reset, credits valid
    ``scan_en``              in    1       scan shift enable
-   ``scan_in``              in    45      scan chain inputs
-   ``scan_out``             out   45      scan chain outputs
+   ``scan_in``              in    54      scan chain inputs
+   ``scan_out``             out   54      scan chain outputs
    ======================== ===== ======= ==================================================
 
 The scan ports carry no function in the RTL, where ``scan_out`` is driven

@@ -68,8 +68,8 @@ records.
    ====================== ================== =========================================== =======
    Descriptor intake      ``rs_desc_intake`` skid buffer, packet decode, registers       2,000
    Open-read table        ``rs_open_reads``  64 reads in two 64x64 register files        3,000
-   Splitter               ``rs_splitter``    cutting, striping, port queues, release     5,000
-                                             order queue
+   Splitter               ``rs_splitter``    cutting, striping, port queues, overflow    5,000
+                                             store, release order queue
    Tag allocator          ``rs_tag_alloc``   4 x 32 free bits, one grant a cycle,        3,000
                                              generations, tag limits
    Requester (x4)         ``rs_requester``   request header, tag context write           4,000
@@ -180,6 +180,22 @@ SVA assertion classes, s_eventually simulation bounds and fairness
 constraints", section 3, and its cover of the same name fires when a port
 waits through three grants of other ports.
 
+Each port has a request queue of four entries. A cut request goes straight
+to its port's queue while that queue has room and the port has no request in
+the overflow store or on its way from it. Otherwise the request is written to
+the overflow store, which has one entry for each release order queue index
+and keeps a list for each port in cut order. An entry holds the read's slot in
+the open-read table, address bits 21 to 6, a first-request flag and the
+length (33 bits). A mover takes the oldest entry of a port whose queue has
+room, one port a cycle by round-robin and one move at a time for each port,
+looks up the read's address in the open-read table and pushes the rebuilt
+request three cycles later. Every request after the first of a read starts on
+a 64-byte boundary, and a read is shorter than 4 MB, so the upper address bits
+are the read's, plus one where bits 21 to 6 have wrapped. Cutting therefore
+waits only for a free release order queue entry. The mover's lookup has
+priority over the fetch of the next read, and the fetched address is kept in a
+register so that a lookup does not overwrite it.
+
 Each port is granted in its own request order, and the release order queue
 records the port of every request. The release unit follows that queue, so
 reads leave in descriptor order and each read in address order. A tag returns
@@ -200,7 +216,8 @@ stream order, once every earlier read has been cut. The reference domain
 holds only a prescaler that toggles every 1 us. The toggle crosses into
 ``core_clk`` through a two-flop synchronizer, and every change of it is a
 tick. A sweep checks one tag a cycle against its deadline, so each tag is
-seen every 128 cycles (91 ns). Errors mark the slot, the read is still
+seen every 128 cycles (91 ns). Each tag keeps the ``TIMEOUT`` of its send,
+which sets both its deadline and the length of its quarantine. Errors mark the slot, the read is still
 released in order with ``egress_error`` on the beats of that slot, and the
 done record gives the first cause.
 
@@ -234,8 +251,9 @@ synchronous reset, because the kit has no scan flop with an asynchronous
 reset. Reset lengths and the behaviour of each reset are given in the
 interface specification, section 2.
 
-The block has full scan. In scan shift mode both clocks run at 200 MHz from
-one source with ``scan_en`` high, and no chain holds more than 800 flops.
+The block has full scan with 54 chains, 53 on ``core_clk`` and one on
+``ref_clk``. In scan shift mode both clocks run at 200 MHz from one source
+with ``scan_en`` high, and no chain holds more than 800 flops.
 Chains are stitched by location after placement and ordered by leaf of the
 clock tree once it is built, so that most shift paths see no skew.
 
@@ -268,10 +286,13 @@ and SLVT is limited to 28% of the cells.
 10. Floorplan
 =============
 
-The core is a 3:2 rectangle at 58% utilization. The macros take
-24,063 um2 (16 x 1,404.5, 4 x 280.9 and 2 x 234.1). At RTL freeze the cells
-take 18,195 um2, with every flop counted at the size of its scan twin, so the
-core is 330.6 x 220.3 um (72,835 um2) and the die 334.9 x 224.6 um.
+The core is a 3:2 rectangle, sized at RTL freeze to 58% utilization. The
+macros take 24,063 um2 (16 x 1,404.5, 4 x 280.9 and 2 x 234.1). At RTL freeze
+the cells took 18,195 um2, with every flop counted at the size of its scan
+twin, so the core is 330.6 x 220.3 um (72,835 um2) and the die 334.9 x
+224.6 um. The outline is kept for every later netlist, so that the block's
+size and bump lattice do not move, and a netlist may fill at most 65% of it.
+The present cells take 21,532 um2, which fills 62.6% of the core.
 
 .. table:: Floorplan regions
 
