@@ -30,8 +30,17 @@ proc hook_routed_timing_repair {rules hold_margin} {
   repair_routed_timing -setup_margin 0 -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
 }
 
-# Router markers and wiring faults of the routed layout
+# Router markers and wiring faults of the routed layout, as a list of the
+# two counts. The markers are counted in the report that the check writes,
+# since the check returns nothing.
 proc hook_route_faults {report_file} {
+  file delete $report_file
   detailed_route -check_only -output_drc $report_file
-  return [check_wiring]
+  if {![file exists $report_file]} {
+    error "the router wrote no marker report $report_file"
+  }
+  set channel [open $report_file r]
+  set markers [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return [list $markers [check_wiring]]
 }
