@@ -13,7 +13,7 @@ KIT      := $(FLOW_HOME)/platforms/asap7
 SIGNOFF  := signoff/$(TOP).toml
 
 # Checks of the bench that every landing runs
-BENCH_CHECKS := lock,design,bench,mutants
+BENCH_CHECKS := lock,design,bench,mutants,coverage
 
 RTL := rtl/rs_pkg.sv $(filter-out rtl/rs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
@@ -24,7 +24,7 @@ export BUILD_DIR    := $(BUILD)
 LAYOUT_ENV := RS_SCAN_FREE=1 LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 .DELETE_ON_ERROR:
-.PHONY: all stack synth floorplan pdn place cts route final gds gds-check vt-check clock-check scan-shift reset-check reset-sweep power-sources own-checks signoff report stage-check floorplan-check views view-files views-check views-sta timing-libs worst-paths hold-compare hold-cells picture early prove bench cover model ci clean FORCE
+.PHONY: all stack synth floorplan pdn place cts route final gds gds-check vt-check clock-check scan-shift reset-check reset-sweep power-sources own-checks signoff report stage-check floorplan-check route-check timing-reports timing-check scan-en-budget views view-files views-check views-sta timing-libs worst-paths hold-compare hold-cells picture early prove bench cover model ci clean FORCE
 
 all: place
 
@@ -174,6 +174,7 @@ report: $(call stage_def,place)
 stage-check: report
 	python3 flow/check_stage.py $(BUILD)/place/timing.rpt flow/pending
 	! python3 flow/check_stage.py tests/cases/stage_report_bad.rpt flow/pending > $(BUILD)/place/stage_check_bad.txt
+	grep -q "^FAIL  input delay  1 inputs" $(BUILD)/place/stage_check_bad.txt
 
 # Outline, keep-outs, pins, macros, chains and layers against the targets
 FLOORPLAN_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -477,6 +478,62 @@ hold-cells: $(call stage_def,final) flow/hold_cells.tcl flow/settings.tcl constr
 	HOLD_CELLS_DIR=$(HOLD_CELLS_DIR) ACTIVITY_FILE=$(ACTIVITY_FILE) \
 	  $(LAYOUT) -log $(HOLD_CELLS_DIR)/hold_cells.log flow/hold_cells.tcl
 
+# Router markers and wiring faults that the final stage counts on its
+# layout, held to zero unless flow/pending lists them
+FINAL_CHECK = python3 flow/check_final.py --pending flow/pending
+
+route-check: $(call stage_def,final)
+	$(FINAL_CHECK) --expect route -- $(BUILD)/final/$(TOP).route.rpt
+	! $(FINAL_CHECK) --expect route -- tests/cases/route_report_bad.rpt > $(BUILD)/final/route_check_bad.txt
+	grep -q "^FAIL  router       74 router markers" $(BUILD)/final/route_check_bad.txt
+	grep -q "^FAIL  wiring       42 wiring faults" $(BUILD)/final/route_check_bad.txt
+
+# Setup at SS and hold at FF of the final layout in each mode, on the OpenRCX
+# parasitics of the views, one sta session a mode and corner. A report with
+# negative slack in both modes and one without its summary must fail.
+FINAL_TIMING      := $(BUILD)/final_timing
+FINAL_TIMING_SETS := func_SS func_FF shift_SS shift_FF
+FINAL_TIMING_JOBS := 4
+
+$(FINAL_TIMING)/%.rpt: $(call stage_def,final) $(VIEW_SPEF) $(TIMING_LIB_DIR)/TIMING_MANIFEST.txt \
+  flow/final_timing.tcl flow/final_session.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
+	mkdir -p $(FINAL_TIMING)
+	env -u RS_SCAN_FREE TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
+	  TIMING_SPEF=$(VIEW_SPEF) TIMING_LIB_DIR=$(TIMING_LIB_DIR) TIMING_REPORT=$@ \
+	  sta -no_splash -threads 4 -exit flow/final_timing.tcl > $(FINAL_TIMING)/$*.log 2>&1
+
+timing-reports: $(foreach set,$(FINAL_TIMING_SETS),$(FINAL_TIMING)/$(set).rpt)
+
+timing-check:
+	$(MAKE) --no-print-directory -j $(FINAL_TIMING_JOBS) timing-reports
+	$(FINAL_CHECK) --expect $(subst _,/,$(FINAL_TIMING_SETS)) -- $(foreach set,$(FINAL_TIMING_SETS),$(FINAL_TIMING)/$(set).rpt)
+	! $(FINAL_CHECK) --expect $(subst _,/,$(FINAL_TIMING_SETS)) -- tests/cases/timing_report_bad.rpt \
+	  > $(FINAL_TIMING)/timing_check_bad.txt
+	grep -q "^FAIL  setup        func at SS: WNS -12.40 ps" $(FINAL_TIMING)/timing_check_bad.txt
+	grep -q "^FAIL  hold         func at FF: WNS -0.30 ps" $(FINAL_TIMING)/timing_check_bad.txt
+	grep -q "^FAIL  hold         shift at FF: WNS -2.10 ps" $(FINAL_TIMING)/timing_check_bad.txt
+	grep -q "^FAIL  shift/SS     no summary line" $(FINAL_TIMING)/timing_check_bad.txt
+
+# Worst arrival of scan_en at the scan flops' and clock gates' SE pins of
+# the final layout at SS and FF, in func mode with its case analysis taken
+# off, and the time it must settle before a capture. A report for the
+# integration notes, not a gate; a report without pins must fail.
+SCAN_EN_DIR := $(BUILD)/scan_en_budget
+
+scan-en-budget: $(call stage_def,final) $(VIEW_SPEF) $(TIMING_LIB_DIR)/TIMING_MANIFEST.txt \
+  flow/scan_en_budget.tcl flow/scan_en_budget.py flow/final_session.tcl
+	mkdir -p $(SCAN_EN_DIR)
+	@set -e; for corner in SS FF; do \
+	  echo "scan-en-budget: $$corner"; \
+	  env -u RS_SCAN_FREE BUDGET_CORNER=$$corner BUDGET_SPEF=$(VIEW_SPEF) TIMING_LIB_DIR=$(TIMING_LIB_DIR) \
+	    BUDGET_REPORT=$(SCAN_EN_DIR)/$$corner.rpt sta -no_splash -threads 4 -exit flow/scan_en_budget.tcl \
+	    > $(SCAN_EN_DIR)/$$corner.log 2>&1 || { tail -5 $(SCAN_EN_DIR)/$$corner.log; exit 1; }; \
+	done
+	! python3 flow/scan_en_budget.py tests/cases/scan_en_budget_bad.rpt $(SCAN_EN_DIR)/FF.rpt > $(SCAN_EN_DIR)/budget_bad.txt
+	grep -q "^FAIL  scan_en budget  .*scan_en reaches none of 0 scan flop SE pins" $(SCAN_EN_DIR)/budget_bad.txt
+	python3 flow/scan_en_budget.py $(SCAN_EN_DIR)/SS.rpt $(SCAN_EN_DIR)/FF.rpt > $(SCAN_EN_DIR)/scan_en_budget.txt; \
+	  status=$$?; cat $(SCAN_EN_DIR)/scan_en_budget.txt; exit $$status
+
 # Floorplan picture for the README, from the final layout
 picture: $(call stage_def,final) $(FINAL_NETLIST)
 	python3 flow/picture.py --def $(call stage_def,final) --netlist $(FINAL_NETLIST) \
@@ -524,8 +581,8 @@ signoff: gds
 
 # The checks of every landing, with the flow through detailed routing; the
 # closing line counts the steps
-CI_STEPS := bench cover reset-sweep place stage-check floorplan-check early route final gds gds-check vt-check \
-  power-sources reset-check scan-shift clock-check views-check prove
+CI_STEPS := bench cover reset-sweep place stage-check floorplan-check early route final route-check timing-check \
+  gds gds-check vt-check power-sources reset-check scan-shift clock-check views-check prove
 
 ci:
 	@passed=0; failed=0; \

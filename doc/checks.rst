@@ -58,8 +58,21 @@ The table lists the make targets that check the final layout and netlist.
      - the committed bump feed points equal the grid stage's
      - not applicable (a comparison of two files)
    * - ``stage-check``
-     - placed slack and constraints against the pending list
+     - placed slack, unconstrained endpoints and inputs without an input
+       delay besides the two reset pins, against the pending list
      - ``tests/cases/stage_report_bad.rpt``
+   * - ``route-check``
+     - no router marker and no wiring fault in the final layout, against the
+       pending list
+     - ``tests/cases/route_report_bad.rpt``
+   * - ``timing-check``
+     - setup at SS and hold at FF of the final layout in both modes, on the
+       OpenRCX parasitics of the views, against the pending list
+     - ``tests/cases/timing_report_bad.rpt``
+   * - ``scan-en-budget``
+     - a report, not a gate: the worst ``scan_en`` arrival at the scan flops
+       and clock gates at SS and FF, and its settling time
+     - ``tests/cases/scan_en_budget_bad.rpt`` (no SE pin found)
    * - ``hold-compare``
      - sign-off's 20 worst FF hold endpoints beside the router's reading of
        the final layout, raw and as the repair read it

@@ -6,8 +6,9 @@
 
 Reads the summary line that flow/report.tcl writes at the end of a stage's
 timing report, and fails on negative setup slack, unconstrained endpoints,
-unconnected supply pins or illegal macros, unless flow/pending lists the
-figure under the project's own key (STAGE_setup_wns, unconstrained_endpoints).
+inputs without an input delay, unconnected supply pins or illegal macros,
+unless flow/pending lists the figure under the project's own key
+(STAGE_setup_wns, unconstrained_endpoints, inputs_without_delay).
 """
 
 import re
@@ -57,6 +58,12 @@ def main():
     allowed = [name for name in endpoints if re.match(r"u_(core|ref)_reset\.stage1\S*/D$", name)]
     unconstrained = int(figures["unconstrained_endpoints"]) - len(allowed)
 
+    # The same two reset pins are the only inputs without an input delay
+    listed = re.search(r"There are ([0-9]+) input ports missing set_input_delay\.\n((?:  \S+\n)*)", text)
+    ports = listed.group(2).split() if listed else []
+    resets = [name for name in ports if name in ("core_rst_n", "ref_rst_n")]
+    undelayed = int(figures["inputs_without_delay"]) - len(resets)
+
     failures = 0
     checks = [
         ("setup slack", float(figures["setup_wns_ps"]) >= 0.0,
@@ -64,6 +71,9 @@ def main():
         ("constrained", unconstrained == 0,
          "unconstrained_endpoints",
          f"{unconstrained} unconstrained endpoints besides {len(allowed)} reset synchronizer inputs"),
+        ("input delay", undelayed == 0,
+         "inputs_without_delay",
+         f"{undelayed} inputs without an input delay besides {len(resets)} reset pins"),
         ("supplies", int(figures["unconnected_supply_pins"]) == 0,
          None, f"{figures['unconnected_supply_pins']} unconnected supply pins"),
         ("macros", int(figures["illegal_macros"]) == 0,

@@ -206,8 +206,15 @@ set_dont_use $hold_cells
 file mkdir [file dirname $final_db]
 check_placement -verbose
 check_antennas
-set faults [hook_route_faults [file rootname $final_db].drc.rpt]
-puts "final: $faults wiring faults"
+
+# Markers and faults do not stop the stage: the route check after it fails
+# on them unless flow/pending lists them
+lassign [hook_route_faults [file rootname $final_db].drc.rpt] markers faults
+set summary "final route: router_markers $markers wiring_faults $faults"
+set channel [open [file rootname $final_db].route.rpt w]
+puts $channel $summary
+close $channel
+puts $summary
 
 global_connect
 write_stage $final_db
