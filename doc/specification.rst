@@ -316,9 +316,9 @@ The present cells take 21,532 um2, which fills 62.6% of the core.
 The regions guide the placement of the macros, the pins and the port
 blocks. The logic in the centre and the north strip is placed without fences,
 so the placer sets it by its connections: in the final layout the splitter
-lies in the centre, west of the lane crossbar, the tag state lies between the
-port strip and the crossbar, and the timeout sweep lies at the west end of the
-port strip. The README's picture shows each unit's cells as placed.
+fills the west half of the centre and reaches into the port strip between
+ports 0 and 1, the lane crossbar lies at the north edge, and the tag state
+lies east of the splitter, above the port strip. The README's picture shows each unit's cells as placed.
 
 The 256x128 macros stay upright, because their M4 pins cannot be reached on a
 rotated, horizontal edge. Each register file stands where no M3 or M5 track
