@@ -9,7 +9,7 @@ Read Splitter Integration
 The read splitter is delivered as one hard block with its own power grid, for
 a chip whose metal stack ends at M7. These notes give what the chip team
 needs to place, connect, time and test it. Every figure below comes from
-run 14, the run of release 1.0 (commit e6ed937), unless the text
+run 15, the run of release 1.1 (commit 487752c, layout scripts of e98faf2), unless the text
 names another run.
 
 1. Views
@@ -58,8 +58,8 @@ The LEF abstract gives VDD and VSS as pins on the block's M7 straps alone,
 117 of each, 0.544 um wide, and nothing on the lower layers. The block is
 routed on M1 to M7 over its whole area, so each of these layers is an
 obstruction over the whole die with only the pin shapes cut out, and the chip
-can route over no part of the block. The 1,939 signal pins lie on M5 (1,848)
-and M6 (91).
+can route over no part of the block. The 1,957 signal pins lie on M5 (1,848)
+and M6 (109).
 
 The timing models are extracted from the final layout with its OpenRCX
 parasitics, each mode and corner in a session of its own with only that
@@ -86,24 +86,23 @@ the mean. Both modes use the same pins.
      - Early to late, ps
      - Mean, ps
    * - SS
-     - ``u_release.g_queue[12].entry[35]$_DFF_P_/CLK``
-     - 284.5 to 328.6
-     - 306.6
+     - ``u_control.u_splitter.g_store[34].entry_value[19]$_DFF_P_/CLK``
+     - 256.6 to 300.7
+     - 278.7
    * - TT
-     - ``u_release.g_lane[0].u_fifo.g_entry[5].entry[69]$_DFF_P_/CLK``
-     - 223.3 to 258.9
-     - 241.1
+     - ``u_release.g_queue[15].entry[42]$_DFF_P_/CLK``
+     - 198.0 to 231.3
+     - 214.6
    * - FF
-     - ``u_receive.g_port[3].u_receiver.held_data[89]$_DFFE_PP_/CLK``
-     - 190.8 to 220.7
-     - 205.8
+     - ``u_release.g_lane[1].u_fifo.g_entry[5].entry[123]$_DFF_P_/CLK``
+     - 166.9 to 194.2
+     - 180.6
 
-The ``ref_clk`` reference is a flop of its reset synchronizer
-(``u_ref_reset.stage2`` at SS, ``stage1`` at TT and FF), 45.4, 34.7 and
-29.1 ps from the pin. ``make views-sta`` reads each flat SDC with the
+The ``ref_clk`` reference is ``u_control.u_prescaler.count[2]$_DFF_P_/CLK``,
+26.8, 20.3 and 16.8 ps from the pin at SS, TT and FF. ``make views-sta`` reads each flat SDC with the
 netlist and SPEF of the view folder and the kit's libraries in a plain
 OpenSTA session, which sources none of the project's scripts. In run
-14 its worst setup and hold slacks lie within 0.004 ps of sign-off's
+15 its worst setup and hold slacks lie within 0.003 ps of sign-off's
 at every mode and corner, and the constraints as timed equal sign-off's line
 for line.
 
@@ -135,20 +134,20 @@ modes have the same tree and the same figures.
    Corner Earliest     Latest       Mean of the  Skew   Specified
           register     sink         port regs
    ====== ============ ============ ============ ====== ==============
-   SS     280.2 ps     336.2 ps     306.6 ps     56.0   380 ps, 60 ps
-   TT     220.2 ps     264.0 ps     241.1 ps     43.8   380 ps, 60 ps
-   FF     188.2 ps     228.6 ps     205.8 ps     40.4   380 ps, 60 ps
+   SS     256.9 ps     305.4 ps     278.7 ps     48.5   380 ps, 60 ps
+   TT     195.7 ps     236.9 ps     214.6 ps     41.2   380 ps, 60 ps
+   FF     161.7 ps     201.2 ps     180.6 ps     39.5   380 ps, 60 ps
    ====== ============ ============ ============ ====== ==============
 
 The latest sinks are the memories' clock pins. The mean is sign-off's mean
 clock arrival at the registers that face the ports, with derates, which the
 port budgets of the SDC are measured from (section 8). The chip's tree should
 balance its own registers that face the block to that mean. ``ref_clk``
-reaches its 11 registers in 45.4 ps at SS, 34.7 ps at TT and 29.1 ps at FF
-(sign-off's mean arrival).
+reaches its 11 registers in 26.8 ps at SS, 20.3 ps at TT and 16.8 ps at FF
+(mean arrival with derates).
 
 Hold inside the block is repaired to a margin of 8 ps on OpenRCX parasitics
-at FF, which is how sign-off reads it, and sign-off found 8.0 ps at FF. The
+at FF, which is how sign-off reads it, and sign-off found 8.1 ps at FF. The
 margin leaves some slack where the chip's flat timing reads hold inside the
 block slightly worse than the block's own timing. ``ref_clk`` is
 asynchronous to ``core_clk``, and the only crossing is the tick synchronizer
@@ -188,7 +187,7 @@ as asynchronous inputs.
 5. Scan
 =======
 
-The block has full scan with 45 chains. Chain ``i`` runs from
+The block has full scan with 54 chains. Chain ``i`` runs from
 ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge, and
 ``read_splitter.scan`` lists its flops in shift order, from ``scan_in``.
 ``scan_en`` high selects shift. Every clock gate passes the clock while
@@ -199,14 +198,14 @@ The block has full scan with 45 chains. Chain ``i`` runs from
    ======== ============ ============ ================================================
    Chains   Clock        Flops        Contents
    ======== ============ ============ ================================================
-   0 to 43  ``core_clk`` 723 or 724   the block's registers, grouped by clock leaf
-   44       ``ref_clk``  11           the prescaler and the ``ref_rst_n`` synchronizer
+   0 to 52  ``core_clk`` 721 or 722   the block's registers, grouped by clock leaf
+   53       ``ref_clk``  11           the prescaler and the ``ref_rst_n`` synchronizer
    ======== ============ ============ ================================================
 
 The scan flops have an inverted output, so a chain inverts when its length
-and the inverters on its links add up to an odd number. Chains 0, 2, 5, 8,
-11, 14, 17, 20, 23, 26, 29, 32, 35, 38, 41 and 44 invert (``make
-scan-shift``, which shifts every chain of the final netlist). In shift mode
+and the inverters on its links add up to an odd number. Chains 0, 2, 5, 7,
+10, 13, 15, 18, 21, 23, 26, 29, 31, 34, 37, 39, 42, 45, 47, 50 and 53 invert
+(``make scan-shift``, which shifts every chain of the final netlist). In shift mode
 both clocks run at 200 MHz from one source. The table gives the scan ports'
 timing from the ``shift`` models at each corner, at the first entry of each
 table (fastest transition, least load). The ``func`` models give the same
@@ -217,29 +216,29 @@ figures.
    :widths: 10 24 22 24 20
 
    * - Corner
-     - ``scan_in[0:43]`` setup / hold
-     - ``scan_out[0:43]`` clock to output
-     - ``scan_in[44]`` setup / hold
-     - ``scan_out[44]`` clock to output
+     - ``scan_in[0:52]`` setup / hold
+     - ``scan_out[0:52]`` clock to output
+     - ``scan_in[53]`` setup / hold
+     - ``scan_out[53]`` clock to output
    * - SS
-     - -26.6 / 213.3
-     - 381.9 to 472.9
-     - 181.2 / -118.9
-     - 652.8 to 674.5
+     - -34.3 / 175.9
+     - 329.2 to 448.6
+     - 230.3 / -162.3
+     - 336.2 to 345.8
    * - TT
-     - -48.1 / 177.5
-     - 292.4 to 361.7
-     - 134.6 / -94.4
-     - 455.6 to 466.4
+     - -44.7 / 147.1
+     - 252.7 to 331.8
+     - 174.4 / -130.3
+     - 244.8 to 254.2
    * - FF
-     - -60.9 / 161.1
-     - 242.0 to 300.4
-     - 110.4 / -77.2
-     - 336.8 to 345.8
+     - -50.9 / 132.3
+     - 211.2 to 268.9
+     - 146.1 / -109.3
+     - 191.1 to 202.1
 
 The setup and hold figures are the worst over the chains, relative to the
-clock at the block's pin. Sign-off of ``shift`` found +652.9 ps of setup
-slack at SS and +8.0 ps of hold slack at FF.
+clock at the block's pin. Sign-off of ``shift`` found +664.9 ps of setup
+slack at SS and +8.1 ps of hold slack at FF.
 
 6. Power
 ========
@@ -254,9 +253,9 @@ pad. The M6 and M7 straps, 0.544 um wide, take 38.5% of the tracks of each
 layer (156 on M6, 234 on M7).
 
 Sign-off's static analysis at SS, with ideal supplies at the straps under
-the pads, found a drop of 2.48% (15.6 mV) on VDD and 2.70% (17.0 mV) on VSS against the
-specification's 3% a rail, at 219.6 mW of power on the sustained workload
-of the testbench. The memories' power, 163.5 mW of it, is taken from their
+the pads, found a drop of 2.53% (16.0 mV) on VDD and 2.75% (17.3 mV) on VSS against the
+specification's 3% a rail, at 225.4 mW of power on the sustained workload
+of the testbench. The memories' power, 163.4 mW of it, is taken from their
 Liberty views and from the specification's figures of 3.0 mW a 256x128
 memory and 1.0 mW a register file, since the kit's memories have no
 characterized power, so the drop near them is an estimate. The chip team must allow for the drop above
@@ -306,11 +305,11 @@ memories' cells by 10%, since they have a typical view alone.
      - ``core_clk``
      - 360 ps
      - 0 ps
-   * - ``scan_en``, ``scan_in[0:43]``, ``scan_out[0:43]``
+   * - ``scan_in[0:52]``, ``scan_out[0:52]``
      - ``core_clk``
      - 360 ps
      - 0 ps
-   * - ``scan_in[44]``, ``scan_out[44]``
+   * - ``scan_in[53]``, ``scan_out[53]``
      - ``ref_clk``
      - 360 ps
      - 0 ps
@@ -322,6 +321,33 @@ memories' cells by 10%, since they have a typical view alone.
 In mode ``shift`` both clocks have a period of 5 ns, every data and scan
 port has 1,000 ps outside the block and 0 ps for hold, and the resets keep
 their bound.
+
+``scan_en`` has no budget. Sign-off holds it at 0 in ``func`` and at 1 in
+``shift`` by case analysis, and the timing models hold it constant, so no
+mode times it. ``make scan-en-budget`` times it on the final layout in
+``func`` with the case analysis taken off, from a change at the port 360 ps
+after the ``core_clk`` edge at the reference pin. The table gives its latest
+arrival at the scan flops' and clock gates' SE pins, counted from that edge.
+
+.. table:: scan_en arrival at the SE pins, func, ps
+
+   ====== ================ ======== ============== ============== =========
+   Corner Loads            Pins     Latest arrival Port to pin    Setup
+                                                   (late)         slack
+   ====== ================ ======== ============== ============== =========
+   SS     scan flops       38,257   1,378.3        719.3          -479.8
+   SS     clock gates      2,237    1,324.4        665.3          -533.2
+   FF     scan flops       38,257   980.2          425.2          -153.7
+   FF     clock gates      2,237    946.2          391.2          -186.1
+   ====== ================ ======== ============== ============== =========
+
+At SS ``scan_en`` must be stable 887.2 ps before the capturing ``core_clk``
+edge at the reference pin: 657.4 ps from the port to the worst clock gate's
+SE pin and 229.8 ps of that gate's setup need with the clock uncertainty.
+A tester must therefore change ``scan_en`` at least two ``core_clk``
+cycles before a capture edge at 1.4 GHz, and in shift mode at 200 MHz one
+cycle is enough. The flow repairs hold on ``scan_en`` and not setup, so its
+wires are not sped up.
 
 9. What the views leave out
 ===========================
@@ -369,8 +395,8 @@ synchronizer, from which it subtracts the clock tree's delay, and relates
 ``ref_rst_n`` to the 10 ns ``ref_clk``. Both would let the chip deliver a
 reset later than the block's bound allows. The setup check of each reset is
 therefore raised after the model is written, so that at a clock edge at the
-block's pin it stands for the 714 ps bound (at SS in ``func``, 56.5 ps
-against ``core_clk`` and 9,323.3 ps against ``ref_clk``). With propagated
+block's pin it stands for the 714 ps bound (at SS in ``func``, 44.7 ps
+against ``core_clk`` and 9,324.9 ps against ``ref_clk``). With propagated
 clocks at the chip the raised checks give the block's own slack exactly.
 With ideal clocks, the timer subtracts the model's clock tree delay, and the
 checks are conservative by that much. The resets are asynchronous at the

@@ -5,7 +5,7 @@ SSD controller. It cuts host reads of up to 2 MB into 512-byte memory read
 requests, stripes them over four Gen5 x4 ports, reassembles the completions in
 a 64 KB buffer of 16 SRAM banks and returns every read in order on a 512-bit
 egress stream. It is one flat hard block on the ASAP7 kit with the metal stack
-cut at M7, clocked at 1.4 GHz, with 22 SRAM macros and about 93,000 cells.
+cut at M7, clocked at 1.4 GHz, with 22 SRAM macros and about 106,000 cells.
 
 ![Floorplan: bank columns west and east, port strip south, crossbar and control in the centre](doc/images/read_splitter.png)
 
@@ -13,78 +13,95 @@ The picture shows the floorplan of the final layout, with the macros
 labelled by bank group and lane and the standard cells coloured by unit,
 made by `make picture`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 (file `VERSION`) is the layout of run 14, built by `make signoff
-SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release VIEWS_RUN=14` from a clean clone of
-commit e6ed937 into an empty build folder. The sign-off command ended in
-**SIGNOFF PASS** under the release bars, with 29 checks passed, five not
-applicable and its record check passed. The project's own checks passed
-beside it, and the fresh timing session of the hand-off SDC after it. The
-console lines are in [runs/signoff_run14.txt](runs/signoff_run14.txt) and the
-record in [runs/008_release_1_0.rst](runs/008_release_1_0.rst). The
-hand-off views and how to integrate the block are in
-[doc/integration.rst](doc/integration.rst). The commits after e6ed937 change
-only the documents and the worst-path report script.
+Release 1.1 (file `VERSION`) is the layout of run 15, with three defects at
+the ports of release 1.0 mended in the RTL: cutting no longer stops at the
+fifth queued request of one port, a quarantined tag is held for its own
+request's `TIMEOUT`, and the DWs of a completion past its Byte Count are no
+longer written. It was built by `make signoff SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release
+VIEWS_RUN=15` in a clone of commit 487752c. The layout stages of that clone
+were built at commit e98faf2 into an empty build folder, and 487752c adds
+only the tests, the release number and the record, so no stage was built
+again. The sign-off command ended in **SIGNOFF PASS** under the release
+bars, with 29 checks passed, five not applicable and its record check
+passed, and the project's own checks passed beside it. The record is in
+[runs/009_port_defects.rst](runs/009_port_defects.rst) and the console lines
+in [runs/signoff_run15.txt](runs/signoff_run15.txt). The hand-off views and
+how to integrate the block are in [doc/integration.rst](doc/integration.rst).
+The block now has 54 scan chains instead of 45, so its scan ports differ from
+1.0's.
+
+Release 1.0 is run 14 at commit e6ed937: `git checkout e6ed937` and `make
+signoff SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release` rebuild it, with the record
+of that commit.
 
 ## Targets and results
 
-Every figure is from run 14.
+Every figure is from run 15 (commit 487752c, layout scripts of e98faf2).
 
 | Target | Specification | Measured |
 |---|---|---|
-| Clock | core_clk 0.714 ns | setup +29.9 ps at SS, hold +8.0 ps at FF, both modes (sign-off) |
+| Clock | core_clk 0.714 ns | setup +20.1 ps at SS, hold +8.1 ps at FF, both modes (sign-off) |
 | Egress throughput | 45 bytes/cycle | 50.17 bytes/cycle in the sustained run (sign-off bench) |
-| Cells | about 80,000 (ceiling 160,000) | 92,674 after synthesis, 124,036 with logic after routing |
-| SLVT share | 28% at most | 9.4% of the cells with logic (`make vt-check`) |
-| Outline | 3:2 at 58%, die 75,150 to 75,320 um2 | die 334.908 x 224.640 um (75,233.7 um2), core 1.500:1, 57.98% at the floorplan |
-| Scan chains | 800 flops at most | 45 chains of 11 to 724 flops, all shift (`make scan-shift`) |
-| Insertion delay, skew | 380 ps, 60 ps | 336.2 ps and 56.0 ps at SS in both modes (`make clock-check`) |
+| Cells | about 80,000 (ceiling 160,000) | 106,248 after synthesis, 142,616 with logic after routing |
+| SLVT share | 28% at most | 12.9% of the cells with logic (`make vt-check`) |
+| Outline | die 75,150 to 75,320 um2, frozen at RTL freeze | die 334.908 x 224.640 um (75,233.7 um2), core 1.500:1, 62.60% filled at the floorplan (at most 65%) |
+| Scan chains | 800 flops at most | 54 chains of 11 to 722 flops, all shift (`make scan-shift`) |
+| Insertion delay, skew | 380 ps, 60 ps | 305.4 ps and 48.5 ps at SS in both modes (`make clock-check`) |
 | Grid share of M6, M7 tracks | recorded | 38.5%, 38.5% |
 | Nothing above M7 | required | no GDS shape above M7 (`make gds-check`) |
-| Static IR drop | 3% per rail | 2.48% VDD, 2.70% VSS at SS (sign-off) |
-| Power | recorded | 219.6 mW at SS on the sustained workload (sign-off) |
+| Static IR drop | 3% per rail | 2.53% VDD, 2.75% VSS at SS (sign-off) |
+| Power | recorded | 225.4 mW at SS on the sustained workload (sign-off) |
 | DRC | no class of error beyond a stock block's | passed on 157 of 782 windows (sign-off) |
-| Router markers, overflow | 0 | 0 markers, 0 overflow |
+| Router markers, overflow | 0 | 0 markers, 0 overflow (`make route-check`) |
 | Outputs after reset | none unknown | 17 one-bit outputs defined in RTL and netlist (`make reset-check`) |
 | Resets | each alone and together at minimum length, across the tick transfer, from random starts | bench run `reset` and `make reset-sweep` pass |
-| Coverage | 90% of lines and branches | 100% of lines, 99.75% of branches (sign-off) |
-| Mutants | the sign-off command's bars | 29 of 30 and 19 of 20 caught (sign-off) |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC by mode | all written from the final layout and checked (`make views-check`); the flat SDC timed alone within 0.004 ps of sign-off (`make views-sta`) |
+| Coverage | 90% of lines and branches | 100% of lines, 99.77% of branches (sign-off) |
+| Mutants | the sign-off command's bars | 28 of 30 and 18 of 20 caught (sign-off) |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC by mode | all written from the final layout and checked (`make views-check`); the flat SDC timed alone within 0.003 ps of sign-off (`make views-sta`) |
 
 ## Status
 
 Closed:
 - Specification, interface, review record, integration notes and the
   project's checks in [doc/](doc/).
-- RTL of every unit at full size, frozen at commit 0ad3e8c with one fix
-  since (commit 2df9fd6, from a failing reset test).
+- RTL of every unit at full size, frozen at commit 0ad3e8c, with one fix
+  from a failing reset test (commit 2df9fd6) and the three port defects
+  mended (commits 0a760ba, 433050d, be5ff11), each with a bench test that
+  fails on the RTL of 1.0.
 - Flow from RTL to GDS at the frozen outline, and sign-off in both modes
   under the release bars.
-- Hand-off views, each checked (`make views-check`, `make views-sta`): GDS,
-  LEF abstract with the supplies on the M7 straps, timing models of both
-  modes at SS, TT and FF, netlist, OpenRCX SPEF, flat SDC of each mode and
-  corner, scan chains, bump points, stack scripts and a manifest.
+- CI gates on the final layout: router markers and wiring faults
+  (`make route-check`), setup at SS and hold at FF in both modes on the
+  OpenRCX parasitics (`make timing-check`), and coverage.
+- Hand-off views, each checked (`make views-check`, `make views-sta`), and
+  the settling time of `scan_en` (`make scan-en-budget`).
 - Equivalence of the final netlist with the RTL (`make prove`).
-- The worst-path report (`make worst-paths`) in both modes, each path's
-  slack within 0.01 ps of sign-off's, now that it reads the same
-  sequential libraries as sign-off.
 - Testbench, coverage and mutants as in the table, and the project's own
   checks, each seen to fail on a bad input
   ([doc/checks.rst](doc/checks.rst)).
 
 Open, with the reasoning in the files linked:
-- Two mutants survive although both draws pass their bars: an inverted
-  clock on one tag gate of the splitter's order queue, and one term of port
-  0's word-slot select stuck at 1. By reasoning, not proof, no test at the
-  ports can catch them ([runs/007](runs/007_closing_release.rst), section 7).
+- Four mutants survive although both draws pass their bars. One is the
+  inverted clock on a tag gate of the splitter's order queue, reasoned
+  unreachable from the ports in [runs/007](runs/007_closing_release.rst),
+  section 7. Three are new in this draw and have no better test yet: an
+  inverted timeout flag of one tag in the slot state, the timeout unit's
+  send match of one tag stuck at 1, and the overflow store's write of
+  entry 111 enabled without a push
+  ([runs/009](runs/009_port_defects.rst), section 6). Mutant 107 of 1.0 is
+  now caught.
+- `scan_en` must settle 887.2 ps before a capture edge at SS, two
+  `core_clk` cycles, because the flow repairs no setup on it
+  ([doc/integration.rst](doc/integration.rst), section 8).
 - No test catches the tick synchronizer cut to one stage, which only
   delays each tick by one cycle.
-- The bench's 12 runs take 46 s in the sign-off command, over its
-  guide of 40 s.
+- The bench's 12 runs take 62 s in the sign-off command, over its
+  guide of 40 s; the mended splitter makes them about 1.5 times slower in
+  the simulator.
 - `desc_ready` comes from gates of registers, not from one register.
-- 17,563 hold buffers (6.1% of the logic area) are the next area and power
-  job ([runs/007](runs/007_closing_release.rst), section 5).
+- 17,772 hold buffers, and no spare cells for a metal-only ECO.
 - The views' remaining limits are in [doc/integration.rst](doc/integration.rst),
   section 9.
 - A failing check would stand in [signoff/pending](signoff/pending) or
@@ -95,12 +112,13 @@ Open, with the reasoning in the files linked:
     make ci
 
 is the test command of every landing. It runs the sign-off command's lock,
-design, bench and mutant checks, the sustained run in the four-state
-simulator, the reset sweep, and the flow at full size to GDS, with the
-checks of the placed and final layouts, the views and the equivalence proof.
-It ends with a count of the steps that passed and failed. It took an hour
-from a clean clone before the views of release 1.0 were added, and the views
-add about 20 minutes, three sessions at a time.
+design, bench, mutant and coverage checks, the sustained run in the
+four-state simulator, the reset sweep, and the flow at full size to GDS,
+with the checks of the placed and final layouts (router markers, and setup
+and hold on the final parasitics), the views and the equivalence proof. It
+ends with a count of the steps that passed and failed. It has not been
+rehearsed from a clean clone since the views were added; the last CI run
+before these gates took 65 minutes, and the gates add about 10.
 
 `make signoff` builds the layout from a clean checkout and runs the whole
 `signoff run` with the project's own checks beside it and the fresh timing
