@@ -211,8 +211,8 @@ A configuration packet reads or writes one register.
    ============ ========== ===================================================
 
 A configuration packet waits in the intake until every earlier read has been
-cut into requests. It holds every packet behind it in the two-word input
-stage, so ``desc_ready`` falls once that stage is full. It then takes effect
+cut into requests. It waits in the two-word input stage, so one more packet
+is taken and ``desc_ready`` then falls. It then takes effect
 and its reply is queued. Request size and port enables apply to the reads
 that follow it. Tag limits and ``TAG_MODE`` apply from the next grant.
 ``REQUESTER_ID`` applies to requests granted after the packet takes effect,
