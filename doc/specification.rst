@@ -186,10 +186,11 @@ the overflow store or on its way from it. Otherwise the request is written to
 the overflow store, which has one entry for each release order queue index
 and keeps a list for each port in cut order. An entry holds the read's slot in
 the open-read table, address bits 21 to 6, a first-request flag and the
-length (33 bits). A mover takes the oldest entry of a port whose queue has
-room, one port a cycle by round-robin and one move at a time for each port,
-looks up the read's address in the open-read table and pushes the rebuilt
-request three cycles later. Every request after the first of a read starts on
+length (33 bits). A mover takes the oldest entry of a port whose queue count
+plus moves in flight is below four, one port a cycle by round-robin, so a
+port can take a move in every cycle. Each move looks up the read's address in
+the open-read table and pushes the rebuilt request in its third cycle, in
+the port's cut order. Every request after the first of a read starts on
 a 64-byte boundary, and a read is shorter than 4 MB, so the upper address bits
 are the read's, plus one where bits 21 to 6 have wrapped. Cutting therefore
 waits only for a free release order queue entry. The mover's lookup has

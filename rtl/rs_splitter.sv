@@ -102,6 +102,7 @@ module rs_splitter
   logic [6:0]       roq_index;
   logic [PORTS-1:0] queue_full;
   logic [PORTS-1:0] queue_empty;
+  logic [PORTS-1:0][2:0] queue_count;
   logic [PORTS-1:0] queue_push;
   logic [PORTS-1:0] direct_push;
   logic [PORTS-1:0] overflow_push;
@@ -284,22 +285,23 @@ module rs_splitter
 
   // Move from the overflow store to the port queues
   // Stage one picks a port with room and reads its oldest entry, stage two
-  // looks up the read's address, stage three pushes the request. A port has
-  // one move in flight at a time, so its queue has room when the move lands.
+  // looks up the read's address, stage three pushes the request. A port is
+  // picked while its queue count plus its moves in flight is below the
+  // queue depth, so it can take a move every cycle and every move finds room.
   logic [1:0]            move_pointer;
   logic [PORTS-1:0]      move_request;
+  logic [PORTS-1:0]      lookup_pick;
+  logic [PORTS-1:0]      land_pick;
+  logic [PORTS-1:0]      move_room;
   logic                  move_found;
   logic [PORTS-1:0]      move_pick;
   logic [1:0]            move_port;
   logic [STORE_W-1:0]    move_entry;
   logic                  lookup_valid;
-  logic [1:0]            lookup_port;
   logic [6:0]            lookup_index;
   logic                  lookup_first;
   logic [15:0]           lookup_low;
   logic [9:0]            lookup_length;
-  logic                  land_valid;
-  logic [1:0]            land_port;
   logic [6:0]            land_index;
   logic                  land_first;
   logic [15:0]           land_low;
@@ -308,12 +310,9 @@ module rs_splitter
   logic                  land_carry;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_move_request
-    assign overflow_busy[p] = (overflow_count[p] != '0)
-                           || (lookup_valid && lookup_port == 2'(p))
-                           || (land_valid && land_port == 2'(p));
-    assign move_request[p]  = (overflow_count[p] != '0) && !queue_full[p]
-                           && !(lookup_valid && lookup_port == 2'(p))
-                           && !(land_valid && land_port == 2'(p));
+    assign move_room[p]     = 4'(queue_count[p]) + 4'(lookup_pick[p]) + 4'(land_pick[p]) < 4'(QUEUE_DEPTH);
+    assign overflow_busy[p] = (overflow_count[p] != '0) || lookup_pick[p] || land_pick[p];
+    assign move_request[p]  = (overflow_count[p] != '0) && move_room[p];
   end
 
   rs_rr_pick #(
@@ -334,24 +333,24 @@ module rs_splitter
     if (rst) begin
       move_pointer <= '0;
       lookup_valid <= 1'b0;
-      land_valid   <= 1'b0;
+      lookup_pick  <= '0;
+      land_pick    <= '0;
     end else begin
       if (move_found) begin
         move_pointer <= move_port + 1'b1;
       end
       lookup_valid <= move_found;
-      land_valid   <= lookup_valid;
+      lookup_pick  <= move_pick & {PORTS{move_found}};
+      land_pick    <= lookup_pick;
     end
   end
 
   always_ff @(posedge clk) begin
-    lookup_port   <= move_port;
     lookup_index  <= overflow_head[move_port];
     lookup_slot   <= move_entry[STORE_W-1 -: READ_W];
     lookup_first  <= move_entry[26];
     lookup_low    <= move_entry[25:10];
     lookup_length <= move_entry[9:0];
-    land_port     <= lookup_port;
     land_index    <= lookup_index;
     land_first    <= lookup_first;
     land_low      <= lookup_low;
@@ -362,12 +361,11 @@ module rs_splitter
   assign land_carry   = land_low < lookup_address[21:6];
   assign land_address = land_first ? lookup_address
                                    : {lookup_address[63:22] + 42'(land_carry), land_low, 6'd0};
-  assign move_push    = {PORTS{land_valid}} & (PORTS'(1) << land_port);
+  assign move_push    = land_pick;
 
   // Request queues, one a port
   for (genvar p = 0; p < PORTS; p++) begin : g_queue
     logic [QUEUE_W-1:0]               queue_head;
-    logic [$clog2(QUEUE_DEPTH+1)-1:0] queue_count;
 
     rs_fifo #(
       .WIDTH (QUEUE_W),
@@ -382,7 +380,7 @@ module rs_splitter
       .head      (queue_head),
       .empty     (queue_empty[p]),
       .full      (queue_full[p]),
-      .count     (queue_count)
+      .count     (queue_count[p])
     );
 
     assign queue_address[p]    = queue_head[QUEUE_W-1 -: 64];
@@ -408,6 +406,10 @@ module rs_splitter
     .pop             (roq_pop),
     .ret_valid       (ret_valid)
   );
+
+  // A move never lands on a full queue, even without a pop in its cycle
+  a_move_room : assert property (@(posedge clk) disable iff (rst)
+    (land_pick & queue_full) == '0);
 
   a_last_flag : assert property (@(posedge clk) disable iff (rst)
     current_valid && !current_empty |-> current_last == ((current_remaining[21:10] == '0) && (current_remaining[9:0] <= current_span)));
