@@ -354,7 +354,9 @@ grant of the index. The tag on the wire is built as follows.
 
 The allocator grants at most one tag a cycle. Among ports that have a queued
 request and fewer outstanding tags than their limit, it picks one by
-round-robin. It then picks a pool bank (tag indexes 32b to 32b + 31) by
+round-robin. A port is not granted in the cycle after its own grant, so one
+port alone is granted at most every second cycle, and two or more eligible
+ports can be granted in every cycle. It then picks a pool bank (tag indexes 32b to 32b + 31) by
 round-robin among banks with a free index, and takes the lowest free index of
 that bank. While a port stays eligible, at most three grants go to other
 ports before it is granted. A port's requests are granted in its queue order.
