@@ -186,8 +186,10 @@ FLOORPLAN_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 
 floorplan-check: $(call stage_def,place)
 	python3 flow/check_floorplan.py $(call stage_def,floorplan) $(call stage_def,place) --lef $(FLOORPLAN_LEFS)
-	! python3 flow/check_floorplan.py tests/cases/check_floorplan_bad.def tests/cases/check_floorplan_bad.def --lef $(FLOORPLAN_LEFS) > $(BUILD)/place/floorplan_check_bad.txt
+	! python3 flow/check_floorplan.py tests/cases/check_floorplan_bad.def tests/cases/check_floorplan_bad.def --lef $(FLOORPLAN_LEFS) \
+	  --pending /dev/null > $(BUILD)/place/floorplan_check_bad.txt
 	grep -q "^FAIL  pin sides .* 2 on a wrong side, 0 unplaced, 1 with no side" $(BUILD)/place/floorplan_check_bad.txt
+	grep -q "^FAIL  utilization  .* 11.25% of the core" $(BUILD)/place/floorplan_check_bad.txt
 
 # SLVT share of the logic cells in the final layout; a small DEF over the
 # share must fail

@@ -33,9 +33,11 @@ The table lists the make targets that check the final layout and netlist.
      - SLVT at most 28% of the cells with logic
      - ``tests/cases/check_vt_bad.def`` (30%)
    * - ``floorplan-check``
-     - frozen 3:2 outline filled to at most 65%, pin sides and order,
-       macros, chains, layers
-     - ``tests/cases/check_floorplan_bad.def``
+     - frozen 3:2 outline filled to 58% +- 1% unless ``flow/pending``
+       lists ``floorplan_utilization``, pin sides and order, macros,
+       chains, layers
+     - ``tests/cases/check_floorplan_bad.def`` with an empty pending list
+       (11.25% filled, pins on wrong sides)
    * - ``clock-check``
      - core_clk insertion at most 380 ps and skew at most 60 ps at every
        corner and mode, and clock-path slew where the SDC limits it

@@ -292,8 +292,12 @@ macros take 24,063 um2 (16 x 1,404.5, 4 x 280.9 and 2 x 234.1). At RTL freeze
 the cells took 18,195 um2, with every flop counted at the size of its scan
 twin, so the core is 330.6 x 220.3 um (72,835 um2) and the die 334.9 x
 224.6 um. The outline is kept for every later netlist, so that the block's
-size and bump lattice do not move, and a netlist may fill at most 65% of it.
-The present cells take 21,532 um2, which fills 62.6% of the core.
+size and bump lattice do not move, and the target stays 58% +- 1% of it.
+The present cells take 21,544 um2, which fills 62.6% of the core, so the
+target is missed. The overflow store and the per-tag timeout of release 1.1
+added 6,409 flops, which take 2,336 um2 at the size of their scan twins, and
+the store's read logic. At 58%, the 38,260 flops (13,946 um2) would leave
+4,235 um2 for all other cells, against the 7,598 um2 that they take.
 
 .. table:: Floorplan regions
 

@@ -79,13 +79,11 @@ foreach inst [$block getInsts] {
 # The core was sized at RTL freeze (commit 0ad3e8c) to 58% utilization of
 # the cell and macro area at an aspect of 1.5, and keeps that outline for any
 # later netlist, so that the block's size and its bump lattice do not move.
-# A netlist that fills it beyond the placement limit stops the stage.
+# A fill off the target is laid out all the same, and the floorplan check
+# fails on it unless the pending list names the miss.
 lassign $core_outline core_width core_height
 set core_filled [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-puts [format "floorplan: %.2f%% of the frozen core" $core_filled]
-if {$core_filled > $core_utilization_max} {
-  error [format "the netlist fills %.2f%% of the frozen core, over %.1f%%" $core_filled $core_utilization_max]
-}
+puts [format "floorplan: %.2f%% of the frozen core, target %.1f%%" $core_filled $core_utilization]
 
 set core_llx    $core_margin
 set core_lly    $core_margin

@@ -60,8 +60,7 @@ set final_db      $build_dir/final/$design.odb
 # Floorplan
 # ------------------------------------------------------------------------------
 
-set core_utilization   58.0        ;# cells and macros over the core at RTL freeze, percent
-set core_utilization_max 65.0      ;# a later netlist in the frozen core, percent
+set core_utilization   58.0        ;# cells and macros over the core, percent
 set core_aspect        1.5         ;# core width over height
 set core_outline       {330.588 220.320} ;# core frozen with the RTL, um
 set core_margin        2.16        ;# core to die edge, um

@@ -46,7 +46,7 @@ Every figure is from run 15 (commit 487752c, layout scripts of e98faf2).
 | Egress throughput | 45 bytes/cycle | 50.17 bytes/cycle in the sustained run (sign-off bench) |
 | Cells | about 80,000 (ceiling 160,000) | 106,248 after synthesis, 142,616 with logic after routing |
 | SLVT share | 28% at most | 12.9% of the cells with logic (`make vt-check`) |
-| Outline | die 75,150 to 75,320 um2, frozen at RTL freeze | die 334.908 x 224.640 um (75,233.7 um2), core 1.500:1, 62.60% filled at the floorplan (at most 65%) |
+| Outline | 3:2 rectangle at 58% utilization, die 75,150 to 75,320 um2 frozen at RTL freeze | die 334.908 x 224.640 um (75,233.7 um2), core 1.500:1, 62.60% filled at the floorplan: **missed** ([flow/pending](flow/pending)) |
 | Scan chains | 800 flops at most | 54 chains of 11 to 722 flops, all shift (`make scan-shift`) |
 | Insertion delay, skew | 380 ps, 60 ps | 305.4 ps and 48.5 ps at SS in both modes (`make clock-check`) |
 | Grid share of M6, M7 tracks | recorded | 38.5%, 38.5% |
@@ -83,6 +83,14 @@ Closed:
   ([doc/checks.rst](doc/checks.rst)).
 
 Open, with the reasoning in the files linked:
+- **The block is not signed off**, because its utilization target is
+  missed. The netlist fills 62.6% of the frozen core against 58%, since the
+  mends of release 1.1 added 6,409 flops and the overflow store's read
+  logic. Three synthesis attempts (for area, with the smallest cell sizes,
+  and with constant and equal registers removed) reached at best 60.06% and
+  are recorded in [runs/010](runs/010_grant_rate.rst), section 3. The miss
+  is listed in [flow/pending](flow/pending), and the locked outline is
+  unchanged.
 - Four mutants survive although both draws pass their bars. One is the
   inverted clock on a tag gate of the splitter's order queue, reasoned
   unreachable from the ports in [runs/007](runs/007_closing_release.rst),
@@ -104,8 +112,8 @@ Open, with the reasoning in the files linked:
 - 17,772 hold buffers, and no spare cells for a metal-only ECO.
 - The views' remaining limits are in [doc/integration.rst](doc/integration.rst),
   section 9.
-- A failing check would stand in [signoff/pending](signoff/pending) or
-  [flow/pending](flow/pending). Both are empty.
+- A failing check would stand in [signoff/pending](signoff/pending), which
+  is empty. [flow/pending](flow/pending) lists only the missed utilization.
 
 ## Build and test
 
