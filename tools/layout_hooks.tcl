@@ -19,9 +19,10 @@ proc hook_extract {rules exact} {
   }
 }
 
-# The routed tree evened out, rerouted and extracted again
+# The routed tree evened out, rerouted and extracted again. Up to four
+# rounds are kept, since two left run 16 at 60.8 ps of skew and four at 57.4.
 proc hook_routed_clock_repair {max_skew rules} {
-  repair_clock_tree -max_skew $max_skew -extract_args [list -ext_model_file $rules]
+  repair_clock_tree -max_skew $max_skew -rounds 4 -more_rounds -extract_args [list -ext_model_file $rules]
 }
 
 # Setup and hold repair on extracted parasitics, rerouting what it touches;
