@@ -11,8 +11,9 @@ in it, working concrete cases through it. The table below lists every fault
 that was shown, with its failing case, severity, fix and the test or run that
 covers it. Cases R1 to R10 come from the first review of the plan, S1 to S5
 from a second reading of the plan, P1 to P4 from the project's own
-reading while writing the specification, and C1 to C3 from the closing of
-the routed block (run 12).
+reading while writing the specification, C1 to C3 from the closing of
+the routed block (run 12), and O1 to O5 from the review of the overflow
+store and its mover, which release 1.1 added to the splitter (run 16).
 
 1. Faults and fixes
 ===================
@@ -183,3 +184,88 @@ the routed block (run 12).
      - The final stage extracts with OpenRCX before each hold repair and adds
        each endpoint's difference to the hold uncertainty of its clock pin.
      - final stage of run 12 and its sign-off
+   * - O1
+     - A port whose requests wait in the overflow store gets one request
+       into its queue every three cycles, because the mover lets a port have
+       one move in flight. With ports 0 and 1 and 128 requests held, the 128
+       headers take 177 cycles after the outputs are released, and 368 with
+       port 0 alone, against one grant a cycle.
+     - serious
+     - A port is picked while its queue count plus its moves in flight is
+       below the queue depth (commit f82dff1): 126 and 253 cycles.
+     - bench run ``config``, case ``grants_back_to_back``; assertion
+       ``a_move_room``; run 16
+   * - O2
+     - No bench run moved a request whose rebuilt address needs the carry
+       above bit 21. With the carry taken out of the rebuilt address, all 12
+       runs still passed, while a read across the 4 GB line then issued
+       ``0x00000000FFC00200`` for ``0x0000000100000200``.
+     - minor
+     - The RTL is correct. A bench case moves the requests of reads across
+       a 4 MB line, the 4 GB line and the top of the address space through
+       the store, at every request size.
+     - bench run ``config``, case ``rebuilt_address_carry``
+   * - O3
+     - No bench run cut a request while its port's list in the store was
+       empty and a move of that port was still in flight. Without the
+       in-flight terms in the store's busy condition, all 12 runs still
+       passed, while a stress case pushed port 2's index 54 before 50.
+     - minor
+     - The RTL is correct. A bench case holds the request outputs of the
+       even and the odd ports in turn, 16 to 32 cycles at a time, while a
+       read of 256 requests is cut.
+     - bench run ``config``, case ``cut_behind_last_move``
+   * - O4
+     - A ``HOLDOFF`` write sent after a core reset behind a read of 129
+       requests of 512 bytes was answered only when the hold-off ended by
+       itself, 7,311 cycles later, because cutting stops at 128 held and the
+       packet waits for the cut. Interface section 2.4 did not say so.
+     - minor
+     - Interface section 2.4 states that such a packet is answered after the
+       hold-off, and that a ``HOLDOFF`` write to end it early must come
+       ahead of such reads.
+     - bench run ``holdoff``, case ``holdoff_write_behind_held_read``
+   * - O5
+     - The store's 5,120 flops and 256 clock gates take 1,933 um2, and the
+       netlist fills 62.62% of the core frozen at RTL freeze, against the
+       58% target.
+     - serious
+     - None meets the target. Three synthesis attempts reached at best
+       60.06%. Reading the length, first-request flag and address bits 8 to
+       6 from the release order queue entry of the same index would save
+       1,792 flops (0.9 points) and was not built. The miss is listed.
+     - floorplan check; ``runs/010_grant_rate.rst``, section 3
+
+2. Cases without a fault
+========================
+
+The review of the overflow store and the mover also worked the cases below,
+by reasoning and by simulation of the 12 bench runs and of stress cases with
+a scoreboard of every queue push. The stress cases and the scoreboard are not
+part of the bench. None of them showed a fault.
+
+.. table:: Overflow store cases without a fault
+
+   ============================== ==============================================
+   Case                           What was run
+   ============================== ==============================================
+   Cut order at every queue       scoreboard of every push against cut order,
+                                  address, length and index, with the head
+                                  taken while its successor is linked, the
+                                  store refilled with moves in flight and
+                                  random PORT_ENABLE and REQ_SIZE changes
+   Room at landing                ``a_move_room`` and the queue assertions;
+                                  the landing term taken out of the room test
+                                  fails 6 of the 12 runs
+   Lost or repeated requests      every cut pushed exactly once, no entry
+                                  written while its index waits
+   Address rebuild                carries, wraps at 4 GB and 2^64, unaligned
+                                  first requests
+   Grants from a backlog          128 headers with port sets 0x3, 0x4, 0x5,
+                                  0x7, 0x9, 0xE and 0xF, within one a cycle
+                                  (one every second cycle for one port)
+   Fetch against lookups          600 one-request reads on 2, 3 and 4 ports,
+                                  with and without a 200-cycle hold; the
+                                  fetch waits only while the store drains
+   Core reset during a move       six resets with moves in flight, two seeds
+   ============================== ==============================================

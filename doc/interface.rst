@@ -133,7 +133,11 @@ header check, and each completion is counted in ``DROP_COUNT``. Descriptors
 are accepted, reads are cut into requests and configuration packets are
 answered, but no tag is granted. Software that knows that no request can be
 outstanding (for example at power-up, with the links down) can end the
-hold-off early by writing 1 to ``HOLDOFF``.
+hold-off early by writing 1 to ``HOLDOFF``. Cutting stops once 128 requests
+are held, and a configuration packet waits until every earlier read has been
+cut (section 3.2). A packet behind more than 128 uncut requests is therefore
+answered only after the hold-off has ended, so a ``HOLDOFF`` write that is
+to end it early must be sent ahead of such reads.
 
 2.5 Completion credit contract
 ------------------------------
