@@ -25,8 +25,23 @@ report_worst_slack -min -digits 1
 # ------------------------------------------------------------------------------
 
 # The routed tree is evened out first, since routing and the hold buffers
-# spread its skew well beyond what the builder left
+# spread its skew well beyond what the builder left. Its rounds are judged
+# with no hold uncertainty, because the hold repair below restores the
+# margin. With it, run 16's second round, which took core_clk from 60.7 to
+# 57.9 ps of skew, was undone for a hold miss of 4.2 ps.
+set sdc_text [read [set sdc_channel [open $sdc_file]]]
+close $sdc_channel
+set hold_uncertainty [dict create]
+foreach {line value clock} [regexp -all -inline {set_clock_uncertainty\s+-hold\s+([0-9.]+)\s+\[get_clocks\s+(\w+)\]} $sdc_text] {
+  dict set hold_uncertainty $clock $value
+}
+dict for {clock value} $hold_uncertainty {
+  set_clock_uncertainty -hold 0 [get_clocks $clock]
+}
 hook_routed_clock_repair $clock_max_skew $rules
+dict for {clock value} $hold_uncertainty {
+  set_clock_uncertainty -hold $value [get_clocks $clock]
+}
 report_clock_skew
 
 # ------------------------------------------------------------------------------
@@ -43,12 +58,6 @@ report_clock_skew
 set rcx_script [file join [file dirname [info script]] extract_rcx.tcl]
 set rcx_window 40
 set rcx_reach  [expr {$routed_hold_margin + 6}]
-set hold_uncertainty [dict create]
-set sdc_text [read [set sdc_channel [open $sdc_file]]]
-close $sdc_channel
-foreach {line value clock} [regexp -all -inline {set_clock_uncertainty\s+-hold\s+([0-9.]+)\s+\[get_clocks\s+(\w+)\]} $sdc_text] {
-  dict set hold_uncertainty $clock $value
-}
 
 proc correlate_hold {pass rules} {
   global final_db rcx_script rcx_window rcx_reach hold_uncertainty
