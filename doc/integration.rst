@@ -9,7 +9,7 @@ Read Splitter Integration
 The read splitter is delivered as one hard block with its own power grid, for
 a chip whose metal stack ends at M7. These notes give what the chip team
 needs to place, connect, time and test it. Every figure below comes from
-run 15, the run of release 1.1 (commit 487752c, layout scripts of e98faf2), unless the text
+run 16, the run of release 1.2 (commit b1d3864, layout scripts of d01980d), unless the text
 names another run.
 
 1. Views
@@ -86,23 +86,23 @@ the mean. Both modes use the same pins.
      - Early to late, ps
      - Mean, ps
    * - SS
-     - ``u_control.u_splitter.g_store[34].entry_value[19]$_DFF_P_/CLK``
-     - 256.6 to 300.7
-     - 278.7
+     - ``u_store.u_rotation.entries[705][0]$_DFFE_PP_/CLK``
+     - 300.3 to 344.9
+     - 322.6
    * - TT
-     - ``u_release.g_queue[15].entry[42]$_DFF_P_/CLK``
-     - 198.0 to 231.3
-     - 214.6
+     - ``u_control.u_splitter.g_queue[2].u_queue.entries[292]$_DFFE_PP_/CLK``
+     - 233.6 to 272.4
+     - 253.0
    * - FF
-     - ``u_release.g_lane[1].u_fifo.g_entry[5].entry[123]$_DFF_P_/CLK``
-     - 166.9 to 194.2
-     - 180.6
+     - ``u_control.u_splitter.u_order.g_entry[42].tag[3]$_DFF_P_/CLK``
+     - 199.4 to 232.3
+     - 215.9
 
-The ``ref_clk`` reference is ``u_control.u_prescaler.count[2]$_DFF_P_/CLK``,
-26.8, 20.3 and 16.8 ps from the pin at SS, TT and FF. ``make views-sta`` reads each flat SDC with the
+The ``ref_clk`` reference is ``u_ref_reset.stage2$_DFF_P_/CLK``,
+24.9, 18.9 and 15.8 ps from the pin at SS, TT and FF. ``make views-sta`` reads each flat SDC with the
 netlist and SPEF of the view folder and the kit's libraries in a plain
 OpenSTA session, which sources none of the project's scripts. In run
-15 its worst setup and hold slacks lie within 0.003 ps of sign-off's
+16 its worst setup and hold slacks lie within {{views_sta:slack_diff}} ps of sign-off's
 at every mode and corner, and the constraints as timed equal sign-off's line
 for line.
 
@@ -134,24 +134,28 @@ modes have the same tree and the same figures.
    Corner Earliest     Latest       Mean of the  Skew   Specified
           register     sink         port regs
    ====== ============ ============ ============ ====== ==============
-   SS     256.9 ps     305.4 ps     278.7 ps     48.5   380 ps, 60 ps
-   TT     195.7 ps     236.9 ps     214.6 ps     41.2   380 ps, 60 ps
-   FF     161.7 ps     201.2 ps     180.6 ps     39.5   380 ps, 60 ps
+   SS     293.1 ps     351.4 ps     322.6 ps     58.3   380 ps, 60 ps
+   TT     230.7 ps     277.5 ps     253.0 ps     46.8   380 ps, 60 ps
+   FF     195.9 ps     238.0 ps     215.9 ps     42.1   380 ps, 60 ps
    ====== ============ ============ ============ ====== ==============
 
 The latest sinks are the memories' clock pins. The mean is sign-off's mean
 clock arrival at the registers that face the ports, with derates, which the
 port budgets of the SDC are measured from (section 8). The chip's tree should
 balance its own registers that face the block to that mean. ``ref_clk``
-reaches its 11 registers in 26.8 ps at SS, 20.3 ps at TT and 16.8 ps at FF
+reaches its 11 registers in 24.9 ps at SS, 18.9 ps at TT and 15.8 ps at FF
 (mean arrival with derates).
 
 Hold inside the block is repaired to a margin of 8 ps on OpenRCX parasitics
-at FF, which is how sign-off reads it, and sign-off found 8.1 ps at FF. The
-margin leaves some slack where the chip's flat timing reads hold inside the
-block slightly worse than the block's own timing. ``ref_clk`` is
-asynchronous to ``core_clk``, and the only crossing is the tick synchronizer
-inside the block.
+at FF, which is how sign-off reads it, and sign-off found
+{{signoff:hold_func_FF}} ps at FF. The margin leaves some slack where the
+chip's flat timing reads hold inside the block slightly worse than the
+block's own timing. The final stage picks the reference pins of the port
+budgets before its clock repair moves the tree, so in run 16 its hold repair
+timed the input paths against another pin than those of section 1. The
+worst hold paths at FF start at PCIe port inputs, and they were left short of
+the margin. ``ref_clk`` is asynchronous to ``core_clk``, and the only crossing is
+the tick synchronizer inside the block.
 
 4. Resets
 =========
@@ -203,8 +207,8 @@ The block has full scan with 54 chains. Chain ``i`` runs from
    ======== ============ ============ ================================================
 
 The scan flops have an inverted output, so a chain inverts when its length
-and the inverters on its links add up to an odd number. Chains 0, 2, 5, 7,
-10, 13, 15, 18, 21, 23, 26, 29, 31, 34, 37, 39, 42, 45, 47, 50 and 53 invert
+and the inverters on its links add up to an odd number. Chains 0, 3, 6, 9,
+12, 15, 18, 21, 24, 28, 31, 34, 37, 40, 43, 46, 49 and 53 invert
 (``make scan-shift``, which shifts every chain of the final netlist). In shift mode
 both clocks run at 200 MHz from one source. The table gives the scan ports'
 timing from the ``shift`` models at each corner, at the first entry of each
@@ -221,24 +225,25 @@ figures.
      - ``scan_in[53]`` setup / hold
      - ``scan_out[53]`` clock to output
    * - SS
-     - -34.3 / 175.9
-     - 329.2 to 448.6
-     - 230.3 / -162.3
-     - 336.2 to 345.8
+     - -93.5 / 237.0
+     - 403.4 to 532.6
+     - 754.4 / -583.1
+     - 342.5 to 351.9
    * - TT
-     - -44.7 / 147.1
-     - 252.7 to 331.8
-     - 174.4 / -130.3
-     - 244.8 to 254.2
+     - -93.5 / 198.5
+     - 308.0 to 395.1
+     - 497.8 / -411.4
+     - 252.4 to 263.9
    * - FF
-     - -50.9 / 132.3
-     - 211.2 to 268.9
-     - 146.1 / -109.3
-     - 191.1 to 202.1
+     - -94.3 / 177.9
+     - 254.3 to 320.9
+     - 358.2 / -302.8
+     - 200.5 to 211.9
 
 The setup and hold figures are the worst over the chains, relative to the
-clock at the block's pin. Sign-off of ``shift`` found +664.9 ps of setup
-slack at SS and +8.1 ps of hold slack at FF.
+clock at the block's pin. Sign-off of ``shift`` found
+{{signoff:setup_shift_SS}} ps of setup slack at SS and
+{{signoff:hold_shift_FF}} ps of hold slack at FF.
 
 6. Power
 ========
@@ -253,13 +258,15 @@ pad. The M6 and M7 straps, 0.544 um wide, take 38.5% of the tracks of each
 layer (156 on M6, 234 on M7).
 
 Sign-off's static analysis at SS, with ideal supplies at the straps under
-the pads, found a drop of 2.53% (16.0 mV) on VDD and 2.75% (17.3 mV) on VSS against the
-specification's 3% a rail, at 225.4 mW of power on the sustained workload
-of the testbench. The memories' power, 163.4 mW of it, is taken from their
-Liberty views and from the specification's figures of 3.0 mW a 256x128
-memory and 1.0 mW a register file, since the kit's memories have no
-characterized power, so the drop near them is an estimate. The chip team must allow for the drop above
-the block.
+the pads, found a drop of {{signoff:ir_drop_VDD_pct}}%
+({{signoff:ir_drop_VDD_mV}} mV) on VDD and {{signoff:ir_drop_VSS_pct}}%
+({{signoff:ir_drop_VSS_mV}} mV) on VSS against the specification's 3% a
+rail, at {{signoff:power_mW}} mW of power on the sustained workload of the
+testbench. The memories' power, {{signoff:macro_power_mW}} mW of it, is
+taken from their Liberty views and from the specification's figures of
+3.0 mW a 256x128 memory and 1.0 mW a register file, since the kit's memories
+have no characterized power, so the drop near them is an estimate. The chip
+team must allow for the drop above the block.
 
 7. Metal stack
 ==============
@@ -335,16 +342,16 @@ arrival at the scan flops' and clock gates' SE pins, counted from that edge.
    Corner Loads            Pins     Latest arrival Port to pin    Setup
                                                    (late)         slack
    ====== ================ ======== ============== ============== =========
-   SS     scan flops       38,257   1,378.3        719.3          -479.8
-   SS     clock gates      2,237    1,324.4        665.3          -533.2
-   FF     scan flops       38,257   980.2          425.2          -153.7
-   FF     clock gates      2,237    946.2          391.2          -186.1
+   SS     scan flops       38,260   2,251.3        1,544.2        -1,320.9
+   SS     clock gates      2,237    2,241.8        1,534.6        -1,410.6
+   FF     scan flops       38,260   1,448.2        856.4          -599.1
+   FF     clock gates      2,237    1,447.8        856.1          -639.3
    ====== ================ ======== ============== ============== =========
 
-At SS ``scan_en`` must be stable 887.2 ps before the capturing ``core_clk``
-edge at the reference pin: 657.4 ps from the port to the worst clock gate's
-SE pin and 229.8 ps of that gate's setup need with the clock uncertainty.
-A tester must therefore change ``scan_en`` at least two ``core_clk``
+At SS ``scan_en`` must be stable 1,764.6 ps before the capturing ``core_clk``
+edge at the reference pin: 1,531.5 ps from the port to the worst clock gate's
+SE pin and 233.1 ps of that gate's setup need with the clock uncertainty.
+A tester must therefore change ``scan_en`` at least three ``core_clk``
 cycles before a capture edge at 1.4 GHz, and in shift mode at 200 MHz one
 cycle is enough. The flow repairs hold on ``scan_en`` and not setup, so its
 wires are not sped up.
@@ -385,18 +392,18 @@ that starts at an input or ends at an output.
 The two exceptions between the clocks cover only the path from the
 prescaler's toggle to the first stage of the tick synchronizer inside the
 block, so leaving them out of the models loses nothing at the boundary.
-The sign-off record counts eight exceptions and ten excepted endpoints over
-both modes. The layout flow applies three more, between the clocks and from
-``scan_en``, only while it leaves the scan enable free, and neither sign-off
-nor the views read them.
+The sign-off record counts {{signoff:exceptions}} exceptions and
+{{signoff:excepted_endpoints}} excepted endpoints over both modes. The layout
+flow applies three more, between the clocks and from ``scan_en``, only while
+it leaves the scan enable free, and neither sign-off nor the views read them.
 
 The model gives each reset a setup check against the clock of its
 synchronizer, from which it subtracts the clock tree's delay, and relates
 ``ref_rst_n`` to the 10 ns ``ref_clk``. Both would let the chip deliver a
 reset later than the block's bound allows. The setup check of each reset is
 therefore raised after the model is written, so that at a clock edge at the
-block's pin it stands for the 714 ps bound (at SS in ``func``, 44.7 ps
-against ``core_clk`` and 9,324.9 ps against ``ref_clk``). With propagated
+block's pin it stands for the 714 ps bound (at SS in ``func``, 42.6 ps
+against ``core_clk`` and 9,325.2 ps against ``ref_clk``). With propagated
 clocks at the chip the raised checks give the block's own slack exactly.
 With ideal clocks, the timer subtracts the model's clock tree delay, and the
 checks are conservative by that much. The resets are asynchronous at the
