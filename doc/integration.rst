@@ -102,7 +102,7 @@ The ``ref_clk`` reference is ``u_ref_reset.stage2$_DFF_P_/CLK``,
 24.9, 18.9 and 15.8 ps from the pin at SS, TT and FF. ``make views-sta`` reads each flat SDC with the
 netlist and SPEF of the view folder and the kit's libraries in a plain
 OpenSTA session, which sources none of the project's scripts. In run
-16 its worst setup and hold slacks lie within {{views_sta:slack_diff}} ps of sign-off's
+16 its worst setup and hold slacks lie within 0.005 ps of sign-off's
 at every mode and corner, and the constraints as timed equal sign-off's line
 for line.
 
@@ -147,15 +147,18 @@ reaches its 11 registers in 24.9 ps at SS, 18.9 ps at TT and 15.8 ps at FF
 (mean arrival with derates).
 
 Hold inside the block is repaired to a margin of 8 ps on OpenRCX parasitics
-at FF, which is how sign-off reads it, and sign-off found
-{{signoff:hold_func_FF}} ps at FF. The margin leaves some slack where the
+at FF, which is how sign-off reads it. The margin leaves some slack where the
 chip's flat timing reads hold inside the block slightly worse than the
-block's own timing. The final stage picks the reference pins of the port
-budgets before its clock repair moves the tree, so in run 16 its hold repair
-timed the input paths against another pin than those of section 1. The
-worst hold paths at FF start at PCIe port inputs, and they were left short of
-the margin. ``ref_clk`` is asynchronous to ``core_clk``, and the only crossing is
-the tick synchronizer inside the block.
+block's own timing. The port inputs did not get that margin in run 16. The
+final stage picks the reference pins of the port budgets before its clock
+repair moves the tree, so its hold repair timed the input paths against
+another pin than those of section 1. Sign-off found 1.0 to 2.0 ps of hold
+slack at FF on its five worst paths, from ``pcie3_cpl_data[79]``, ``[64]``
+and ``[18]`` and ``pcie2_req_ready``, so these inputs keep their 0 ps hold
+budget (section 8) with almost no margin inside the block.
+
+``ref_clk`` is asynchronous to ``core_clk``, and the only crossing is the
+tick synchronizer inside the block.
 
 4. Resets
 =========
@@ -242,8 +245,8 @@ figures.
 
 The setup and hold figures are the worst over the chains, relative to the
 clock at the block's pin. Sign-off of ``shift`` found
-{{signoff:setup_shift_SS}} ps of setup slack at SS and
-{{signoff:hold_shift_FF}} ps of hold slack at FF.
++667.2 ps of setup slack at SS and
++1.0 ps of hold slack at FF.
 
 6. Power
 ========
@@ -258,11 +261,11 @@ pad. The M6 and M7 straps, 0.544 um wide, take 38.5% of the tracks of each
 layer (156 on M6, 234 on M7).
 
 Sign-off's static analysis at SS, with ideal supplies at the straps under
-the pads, found a drop of {{signoff:ir_drop_VDD_pct}}%
-({{signoff:ir_drop_VDD_mV}} mV) on VDD and {{signoff:ir_drop_VSS_pct}}%
-({{signoff:ir_drop_VSS_mV}} mV) on VSS against the specification's 3% a
-rail, at {{signoff:power_mW}} mW of power on the sustained workload of the
-testbench. The memories' power, {{signoff:macro_power_mW}} mW of it, is
+the pads, found a drop of 2.50%
+(15.8 mV) on VDD and 2.74%
+(17.3 mV) on VSS against the specification's 3% a
+rail, at 222.8 mW of power on the sustained workload of the
+testbench. The memories' power, 163.4 mW of it, is
 taken from their Liberty views and from the specification's figures of
 3.0 mW a 256x128 memory and 1.0 mW a register file, since the kit's memories
 have no characterized power, so the drop near them is an estimate. The chip
@@ -392,8 +395,8 @@ that starts at an input or ends at an output.
 The two exceptions between the clocks cover only the path from the
 prescaler's toggle to the first stage of the tick synchronizer inside the
 block, so leaving them out of the models loses nothing at the boundary.
-The sign-off record counts {{signoff:exceptions}} exceptions and
-{{signoff:excepted_endpoints}} excepted endpoints over both modes. The layout
+The sign-off record counts eight exceptions and
+ten excepted endpoints over both modes. The layout
 flow applies three more, between the clocks and from ``scan_en``, only while
 it leaves the scan enable free, and neither sign-off nor the views read them.
 

@@ -86,3 +86,129 @@ estimate, not a build, of what it would save is about 1,800 um2: the 4,224
 entry flops (1,540 um2), their 128 clock gates (34 um2) and a read
 multiplexer of 33 bits from 128 entries (about 500 um2), less the macro's
 281 um2. The fill would still be near 60%.
+
+4. Layout
+=========
+
+The first layout of the mended RTL (run 16a, scripts of de5666e) routed with
+no overflow and no router marker, but its clock tree came out three levels
+deeper than run 15's (10 to 12 against 7 to 9, 6,346 buffers against
+5,568), and the clock check read 61.1 ps of skew at SS against the 60 ps
+target. The routed tree had 69.3 ps before the final stage's clock repair.
+Its first round took it to 60.7 ps. The second reached 57.9 ps but was
+undone, because it left hold 4.2 ps short with the SDC's 8 ps hold
+uncertainty, and the hold repair that follows it never got to pad those
+paths.
+
+.. code-block:: text
+
+   CTS-0904 Round 1 kept: skew of core_clk 60.7 ps, ... hold slack 0.9 ps
+   CTS-0905 Round 2 undone: skew of core_clk 57.9 ps, ... hold slack -4.2 ps
+   FAIL  SS  func   insertion 351.5 ps max, 290.4 min (limit 380), skew 61.1 ps (limit 60)
+
+Four rounds in place of two (d084077) changed nothing, since the round
+that no clock wins is the last. The final stage now judges the clock rounds
+with no hold uncertainty and restores it before the hold repair (d01980d).
+On the same routed database the second and third rounds then stand, the
+hold repair pads the 4.2 ps with 526 more hold cells, and the clock check
+reads 58.3 ps at SS.
+
+.. table:: Run 16a and run 16
+
+   ============================ ================== ==================
+   Figure                       Run 16a            Run 16
+   ============================ ================== ==================
+   core_clk insertion SS        351.5 ps           351.4 ps
+   core_clk skew SS, TT, FF     61.1, 49.8, 44.1   58.3, 46.8, 42.1
+   Setup at SS, timing check    +19.74 ps          +19.69 ps
+   Hold at FF, timing check     +2.22 ps           +1.55 ps
+   Hold at FF, sign-off         not run            +0.97 ps
+   ============================ ================== ==================
+
+The worst hold path at FF in both runs starts at an input port
+(``pcie3_cpl_data[79]`` into its receiver's input register in run 16). The
+final stage reads the SDC, and with it picks the reference pin of the port
+budgets (the register clock pin whose arrival lies nearest the mean), before
+its clock repair moves the tree. In run 16 it picked
+``u_receive.g_port[3].u_receiver.head_held``, while on the final layout the
+pin nearest the mean is ``u_store.u_rotation.entries[705][0]``, which the
+views and sign-off use. The hold repair therefore timed the port paths
+against another clock edge than sign-off does, which is the likely reason
+why they were left at 1.0 to 2.0 ps by sign-off (1.55 ps by the project's
+timing check, whose reference pin differs again) and not at the 8 ps
+margin. Reading the SDC
+again after the clock repair would remove that difference. It was not done
+for this release.
+
+.. table:: Run 15 and run 16
+
+   ============================ ================== ==================
+   Figure                       Run 15             Run 16
+   ============================ ================== ==================
+   Cells after synthesis        106,248            106,572
+   Flops                        38,257             38,260
+   Logic cells after routing    142,616            144,491
+   Hold buffers (HB cells)      17,772             21,018
+   Cell area, routed            24,977 um2         24,754 um2
+   Setup at SS, sign-off        +20.1 ps           +19.7 ps
+   Hold at FF, sign-off         +8.1 ps            +1.0 ps
+   Shift setup at SS            +664.9 ps          +667.2 ps
+   core_clk insertion, skew SS  305.4, 48.5 ps     351.4, 58.3 ps
+   Power at SS                  225.4 mW           222.8 mW
+   Static IR drop               2.53%, 2.75%       2.50%, 2.74%
+   scan_en settling at SS       887.2 ps           1,764.6 ps
+   Bench, sign-off runs         62 s               70 s
+   ============================ ================== ==================
+
+The deeper tree makes ``scan_en`` slower as well. The flow repairs no setup
+on it, and it must now settle 1,764.6 ps before a capture edge at SS, three
+``core_clk`` cycles (``make scan-en-budget``). The hold ECO of the final
+stage found no endpoint short of hold.
+
+5. Release run
+==============
+
+The release run was ``make signoff SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release
+VIEWS_RUN=16`` in a clone of commit b1d3864 with an empty build folder, so
+every stage from synthesis on was built in it. Its final DEF and netlist are
+byte-equal to those of a second build of the same scripts. The sign-off
+command compared its figures with the record of run 15, all within 2%.
+
+The sign-off command ended in SIGNOFF PASS under the release bars, with 29
+checks passed, five not applicable and the record check passed on 19
+figures, in 10,327 s. The project's own checks passed beside it, and
+``make views-sta`` after it. The console lines are in ``signoff_run16.txt``.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 3290 s
+   PASS  coverage     3 of 3 items passed, 3318 s
+   PASS  mutants      2 of 2 items passed, 10327 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS read_splitter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Coverage is 100% of lines and 99.77% of branches. Mutants caught are 29 of
+30 and 18 of 20. Mutant 28 of run 15 is now caught, and 18, 98 and 103
+survive. The figures were then recorded in ``runs/signoff.csv`` by
+``signoff run --only size,placement,routing,power,slack,constrained
+--record`` on the second build. The bench's and the exceptions' figures did
+not move, so those checks were not run again for the record.
+
+6. Not run or left open
+=======================
+
+- The 58% utilization target is missed (section 3), so the block is not
+  signed off.
+- The port inputs keep only 1.0 to 2.0 ps of hold at FF (section 4). The
+  final stage does not read the SDC again after its clock repair.
+- ``scan_en`` must settle three ``core_clk`` cycles before a capture edge.
+- The bench's runs take 70 s in the sign-off command, over its 40 s guide.
+  The cases of this run add 3,214 cycles to the config run and 8,778 to the
+  holdoff run, whose new case waits out a whole hold-off.
+- Three mutants survive in this draw, although both bars pass: 18, the
+  inverted clock on a tag gate of the order queue; 98, the timeout unit's
+  match of a sent tag stuck at 1; and 103, the overflow store's write of
+  entry 111 enabled without a push. None has a better test yet.
+- The hold-buffer recovery and the spare cells of a metal-only ECO are not
+  done. Hold buffers rose to 21,018.
+- ``make worst-paths`` and ``make hold-cells`` were not run on run 16.

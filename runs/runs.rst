@@ -47,18 +47,26 @@ for the clock tree and routing. Each run has a short record in this folder.
          hand-off, scripts of e6ed937
    15a   RTL of be5ff11, 54 chains,   global     n/a      n/a        n/a    32 edges  n/a   n/a
          scripts of 6574bad           route
-   15    pins clear of the context    final      +11.8    0.0        +8.1   0         0     49,041    
+   15    pins clear of the context    final      +11.8    0.0        +8.1   0         0     49,041
          files, release 1.1, scripts
          of e98faf2
+   16a   RTL of f82dff1, 58% target   final      +12.8    0.0        +8.1   0         0     not read
+         restored, scripts of
+         de5666e
+   16    clock rounds judged without  final      +12.3    0.0        +8.1   0         0     48,817
+         hold uncertainty, release
+         1.2, scripts of d01980d
    ===== ============================ ========== ======== ========== ====== ========= ===== ============
 
 Area is the cell and macro area: from synthesis for run 1, as placed for
 runs 2 and 3, after the tree for run 4, and routed (logic cells and macros,
-without taps and fillers) for runs 7 to 15. "est" marks the synthesis tool's
+without taps and fillers) for runs 7 to 16. "est" marks the synthesis tool's
 estimate of the layout. From run 4 on, setup slack is the flow's at SS and
-hold slack its worst over SS and FF, with propagated clocks; runs 5 to 15
-give the figures after routing, and runs 12 to 15 give hold as the repair
-read it, with OpenRCX's correction. Run 15a stopped in its first global
+hold slack its worst over SS and FF, with propagated clocks; runs 5 to 16
+give the figures after routing, and runs 12 to 16 give hold as the repair
+read it, with OpenRCX's correction. Sign-off read +1.0 ps of hold at FF on
+run 16, at port inputs that the repair timed against another reference pin.
+Run 16a failed the clock check on 61.1 ps of skew. Run 15a stopped in its first global
 route, before any timing report. DRC is the router's marker count. Runs 4 to
 7 are described in `003_clock_tree_and_route.rst`, with the sign-off of run
 7, runs 8 and 9 in `004_power_grid.rst`, with the recorded sign-off of
@@ -66,5 +74,7 @@ run 8, run 10 in `005_memory_clock_pins.rst`, run 11 in
 `006_hold_margin_and_views.rst`, each with its recorded sign-off, runs
 12 and 13 in `007_closing_release.rst`, with the release run, run 14,
 the release run of 1.0 with the hand-off views, in `008_release_1_0.rst`,
-and runs 15a and 15, with the three port defects mended and the release run
-of 1.1, in `009_port_defects.rst`.
+runs 15a and 15, with the three port defects mended and the release run
+of 1.1, in `009_port_defects.rst`, and runs 16a and 16, with the mover's
+rate mended, the utilization target and the release run of 1.2, in
+`010_grant_rate.rst`.
