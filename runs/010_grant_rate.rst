@@ -106,8 +106,10 @@ paths.
    CTS-0905 Round 2 undone: skew of core_clk 57.9 ps, ... hold slack -4.2 ps
    FAIL  SS  func   insertion 351.5 ps max, 290.4 min (limit 380), skew 61.1 ps (limit 60)
 
-Four rounds in place of two (d084077) changed nothing, since the round
-that no clock wins is the last. The final stage now judges the clock rounds
+Four rounds in place of two (d084077) changed nothing in the flow, since the
+round that no clock wins is the last. The trial behind that commit had
+reached 57.4 ps, but it timed the routed database without the flow's free
+scan enable, so fewer hold checks judged its rounds. The final stage now judges the clock rounds
 with no hold uncertainty and restores it before the hold repair (d01980d).
 On the same routed database the second and third rounds then stand, the
 hold repair pads the 4.2 ps with 526 more hold cells, and the clock check

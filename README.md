@@ -13,53 +13,54 @@ The picture shows the floorplan of the final layout, with the macros
 labelled by bank group and lane and the standard cells coloured by unit,
 made by `make picture`.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 (file `VERSION`) is the layout of run 15, with three defects at
-the ports of release 1.0 mended in the RTL: cutting no longer stops at the
-fifth queued request of one port, a quarantined tag is held for its own
-request's `TIMEOUT`, and the DWs of a completion past its Byte Count are no
-longer written. It was built by `make signoff SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release
-VIEWS_RUN=15` in a clone of commit 487752c. The layout stages of that clone
-were built at commit e98faf2 into an empty build folder, and 487752c adds
-only the tests, the release number and the record, so no stage was built
-again. The sign-off command ended in **SIGNOFF PASS** under the release
-bars, with 29 checks passed, five not applicable and its record check
-passed, and the project's own checks passed beside it. The record is in
-[runs/009_port_defects.rst](runs/009_port_defects.rst) and the console lines
-in [runs/signoff_run15.txt](runs/signoff_run15.txt). The hand-off views and
-how to integrate the block are in [doc/integration.rst](doc/integration.rst).
-The block now has 54 scan chains instead of 45, so its scan ports differ from
-1.0's.
+Release 1.2 (file `VERSION`) is the layout of run 16. It mends the overflow
+store's mover of release 1.1, which let a port with requests waiting in the
+store take one request every three cycles: the held requests are granted one
+a cycle again. The release restores the floorplan's 58% utilization target,
+which the netlist misses, and holds the routed clock tree to the 60 ps skew
+target. It was built by `make signoff SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release
+VIEWS_RUN=16` in a clone of commit b1d3864 with an empty build folder. The
+sign-off command ended in **SIGNOFF PASS** under the release bars, with
+29 checks passed, five not applicable and its record check passed
+against the record of run 15, and the project's own checks passed beside it.
+Its figures were then recorded in [runs/signoff.csv](runs/signoff.csv).
+**The block is not signed off**, because the utilization target is
+missed (see Status). The record is in
+[runs/010_grant_rate.rst](runs/010_grant_rate.rst) and the console lines in
+[runs/signoff_run16.txt](runs/signoff_run16.txt). The hand-off views and how
+to integrate the block are in [doc/integration.rst](doc/integration.rst).
 
-Release 1.0 is run 14 at commit e6ed937: `git checkout e6ed937` and `make
-signoff SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release` rebuild it, with the record
-of that commit.
+Release 1.1 is run 15 at commit c033149 and release 1.0 is run 14 at commit
+e6ed937: `git checkout` the commit and `make signoff SIGNOFF_JOBS=4
+SIGNOFF_FLAGS=--release` rebuild either, with the record of that commit.
 
 ## Targets and results
 
-Every figure is from run 15 (commit 487752c, layout scripts of e98faf2).
+Every figure is from run 16 (commit b1d3864, layout scripts of d01980d).
 
 | Target | Specification | Measured |
 |---|---|---|
-| Clock | core_clk 0.714 ns | setup +20.1 ps at SS, hold +8.1 ps at FF, both modes (sign-off) |
+| Clock | core_clk 0.714 ns | setup +19.7 ps at SS, hold +1.0 ps at FF, both modes (sign-off) |
+| Tag grants | 1 per cycle | 128 held requests issued in 126 cycles on two ports, 253 on one (bench run `config`) |
 | Egress throughput | 45 bytes/cycle | 50.17 bytes/cycle in the sustained run (sign-off bench) |
-| Cells | about 80,000 (ceiling 160,000) | 106,248 after synthesis, 142,616 with logic after routing |
-| SLVT share | 28% at most | 12.9% of the cells with logic (`make vt-check`) |
-| Outline | 3:2 rectangle at 58% utilization, die 75,150 to 75,320 um2 frozen at RTL freeze | die 334.908 x 224.640 um (75,233.7 um2), core 1.500:1, 62.60% filled at the floorplan: **missed** ([flow/pending](flow/pending)) |
+| Cells | about 80,000 (ceiling 160,000) | 106,572 after synthesis, 144,491 with logic after routing |
+| SLVT share | 28% at most | 13.1% of the cells with logic (`make vt-check`) |
+| Outline | 3:2 rectangle at 58% utilization, die 75,150 to 75,320 um2 frozen at RTL freeze | die 334.908 x 224.640 um (75,233.7 um2), core 1.500:1, 62.62% filled at the floorplan: **missed** ([flow/pending](flow/pending)) |
 | Scan chains | 800 flops at most | 54 chains of 11 to 722 flops, all shift (`make scan-shift`) |
-| Insertion delay, skew | 380 ps, 60 ps | 305.4 ps and 48.5 ps at SS in both modes (`make clock-check`) |
+| Insertion delay, skew | 380 ps, 60 ps | 351.4 ps and 58.3 ps at SS in both modes (`make clock-check`) |
 | Grid share of M6, M7 tracks | recorded | 38.5%, 38.5% |
 | Nothing above M7 | required | no GDS shape above M7 (`make gds-check`) |
-| Static IR drop | 3% per rail | 2.53% VDD, 2.75% VSS at SS (sign-off) |
-| Power | recorded | 225.4 mW at SS on the sustained workload (sign-off) |
+| Static IR drop | 3% per rail | 2.50% VDD, 2.74% VSS at SS (sign-off) |
+| Power | recorded | 222.8 mW at SS on the sustained workload (sign-off) |
 | DRC | no class of error beyond a stock block's | passed on 157 of 782 windows (sign-off) |
 | Router markers, overflow | 0 | 0 markers, 0 overflow (`make route-check`) |
 | Outputs after reset | none unknown | 17 one-bit outputs defined in RTL and netlist (`make reset-check`) |
 | Resets | each alone and together at minimum length, across the tick transfer, from random starts | bench run `reset` and `make reset-sweep` pass |
 | Coverage | 90% of lines and branches | 100% of lines, 99.77% of branches (sign-off) |
-| Mutants | the sign-off command's bars | 28 of 30 and 18 of 20 caught (sign-off) |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC by mode | all written from the final layout and checked (`make views-check`); the flat SDC timed alone within 0.003 ps of sign-off (`make views-sta`) |
+| Mutants | the sign-off command's bars | 29 of 30 and 18 of 20 caught (sign-off) |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC by mode | all written from the final layout and checked (`make views-check`); the flat SDC timed alone within 0.005 ps of sign-off (`make views-sta`) |
 
 ## Status
 
@@ -67,9 +68,11 @@ Closed:
 - Specification, interface, review record, integration notes and the
   project's checks in [doc/](doc/).
 - RTL of every unit at full size, frozen at commit 0ad3e8c, with one fix
-  from a failing reset test (commit 2df9fd6) and the three port defects
-  mended (commits 0a760ba, 433050d, be5ff11), each with a bench test that
-  fails on the RTL of 1.0.
+  from a failing reset test (commit 2df9fd6), the three port defects of
+  1.0 mended (commits 0a760ba, 433050d, be5ff11) and the overflow store's
+  move rate mended (commit f82dff1), each with a bench test that fails on
+  the RTL before the mend. The overflow store and its mover were reviewed
+  as the plan was (rows O1 to O5 of the review record).
 - Flow from RTL to GDS at the frozen outline, and sign-off in both modes
   under the release bars.
 - CI gates on the final layout: router markers and wiring faults
@@ -91,27 +94,29 @@ Open, with the reasoning in the files linked:
   are recorded in [runs/010](runs/010_grant_rate.rst), section 3. The miss
   is listed in [flow/pending](flow/pending), and the locked outline is
   unchanged.
-- Four mutants survive although both draws pass their bars. One is the
+- The PCIe inputs keep only 1.0 to 2.0 ps of hold at FF inside the block,
+  not the 8 ps margin of the other paths, because the final stage picks
+  the reference pins of the port budgets before its clock repair moves the
+  tree ([runs/010](runs/010_grant_rate.rst), section 4).
+- Three mutants survive although both draws pass their bars. One is the
   inverted clock on a tag gate of the splitter's order queue, reasoned
   unreachable from the ports in [runs/007](runs/007_closing_release.rst),
-  section 7. Three are new in this draw and have no better test yet: an
-  inverted timeout flag of one tag in the slot state, the timeout unit's
-  send match of one tag stuck at 1, and the overflow store's write of
-  entry 111 enabled without a push
-  ([runs/009](runs/009_port_defects.rst), section 6). Mutant 107 of 1.0 is
-  now caught.
-- `scan_en` must settle 887.2 ps before a capture edge at SS, two
+  section 7. Two have no better test yet: the timeout unit's send match of
+  one tag stuck at 1, and the overflow store's write of entry 111 enabled
+  without a push ([runs/010](runs/010_grant_rate.rst), section 6).
+- `scan_en` must settle 1,764.6 ps before a capture edge at SS, three
   `core_clk` cycles, because the flow repairs no setup on it
   ([doc/integration.rst](doc/integration.rst), section 8).
 - No test catches the tick synchronizer cut to one stage, which only
   delays each tick by one cycle.
-- The bench's 12 runs take 62 s in the sign-off command, over its
-  guide of 40 s; the mended splitter makes them about 1.5 times slower in
-  the simulator.
+- The bench's 12 runs take 70 s in the sign-off command, over its guide of
+  40 s.
 - `desc_ready` comes from gates of registers, not from one register.
-- 17,772 hold buffers, and no spare cells for a metal-only ECO.
+- 21,018 hold buffers, and no spare cells for a metal-only ECO.
 - The views' remaining limits are in [doc/integration.rst](doc/integration.rst),
   section 9.
+- The final stage keeps its hold ECO, which found no endpoint short of hold
+  on run 16.
 - A failing check would stand in [signoff/pending](signoff/pending), which
   is empty. [flow/pending](flow/pending) lists only the missed utilization.
 
@@ -124,9 +129,8 @@ design, bench, mutant and coverage checks, the sustained run in the
 four-state simulator, the reset sweep, and the flow at full size to GDS,
 with the checks of the placed and final layouts (router markers, and setup
 and hold on the final parasitics), the views and the equivalence proof. It
-ends with a count of the steps that passed and failed. It has not been
-rehearsed from a clean clone since the views were added; the last CI run
-before these gates took 65 minutes, and the gates add about 10.
+ends with a count of the steps that passed and failed. Its last run on a
+clean clone, of commit c033149, took 92 minutes.
 
 `make signoff` builds the layout from a clean checkout and runs the whole
 `signoff run` with the project's own checks beside it and the fresh timing
