@@ -191,10 +191,12 @@ figures, in 10,327 s. The project's own checks passed beside it, and
 
 Coverage is 100% of lines and 99.77% of branches. Mutants caught are 29 of
 30 and 18 of 20. Mutant 28 of run 15 is now caught, and 18, 98 and 103
-survive. The figures were then recorded in ``runs/signoff.csv`` by
+survive. The bench's and the exceptions' figures did not move. A run of
 ``signoff run --only size,placement,routing,power,slack,constrained
---record`` on the second build. The bench's and the exceptions' figures did
-not move, so those checks were not run again for the record.
+--record`` on the second build was to write run 16's figures into
+``runs/signoff.csv``. It was stopped unfinished after 63 minutes, in the
+constrained check's audit, with size, placement, routing, power and slack
+passed, so the record still holds run 15's figures.
 
 6. Not run or left open
 =======================
@@ -214,3 +216,4 @@ not move, so those checks were not run again for the record.
 - The hold-buffer recovery and the spare cells of a metal-only ECO are not
   done. Hold buffers rose to 21,018.
 - ``make worst-paths`` and ``make hold-cells`` were not run on run 16.
+- ``runs/signoff.csv`` still holds run 15's figures (section 5).

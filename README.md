@@ -25,7 +25,9 @@ VIEWS_RUN=16` in a clone of commit b1d3864 with an empty build folder. The
 sign-off command ended in **SIGNOFF PASS** under the release bars, with
 29 checks passed, five not applicable and its record check passed
 against the record of run 15, and the project's own checks passed beside it.
-Its figures were then recorded in [runs/signoff.csv](runs/signoff.csv).
+Its figures lie within 2% of run 15's, which [runs/signoff.csv](runs/signoff.csv)
+still holds: the run that was to record run 16's figures was stopped
+unfinished.
 **The block is not signed off**, because the utilization target is
 missed (see Status). The record is in
 [runs/010_grant_rate.rst](runs/010_grant_rate.rst) and the console lines in
@@ -117,6 +119,8 @@ Open, with the reasoning in the files linked:
   section 9.
 - The final stage keeps its hold ECO, which found no endpoint short of hold
   on run 16.
+- [runs/signoff.csv](runs/signoff.csv) still holds run 15's figures, since
+  the record of run 16 was not finished.
 - A failing check would stand in [signoff/pending](signoff/pending), which
   is empty. [flow/pending](flow/pending) lists only the missed utilization.
 
